@@ -1,3 +1,7 @@
+.. ===========================================================================
+.. interface.rst : ports, formats, registers, resets and test modes
+.. ===========================================================================
+
 ==========================================
 Subscription matcher: interface
 ==========================================
@@ -222,15 +226,15 @@ whichever attribute matches.
 The match beat (``match_data``) has the fields below. ID k is valid when
 slot valid bit k is set; invalid IDs are 0.
 
-=========  ======  ============================================
-Field      Bits    Meaning
-=========  ======  ============================================
-ids        47:0    ID k in bits 12k+11 to 12k
-slot_valid 51:48   Valid bit of each ID
-reserved   54:52   0
-last       55      Last beat of the event
-tag        63:56   Event tag
-=========  ======  ============================================
+==========  ======  ============================================
+Field       Bits    Meaning
+==========  ======  ============================================
+ids         47:0    ID k in bits 12k+11 to 12k
+slot_valid  51:48   Valid bit of each ID
+reserved    54:52   0
+last        55      Last beat of the event
+tag         63:56   Event tag
+==========  ======  ============================================
 
 The partition's result beat (``result_data``) has the same ID fields,
 followed by ``last`` in bit 52 and ``overflow`` in bit 53. The partition
@@ -329,14 +333,14 @@ table_sel  15:14   0 attribute index, 1 directory, 2 leaf; 3 gives ERROR
 
 The STATUS register has the fields below.
 
-=========  ====  ================================================================
-Field      Bit   Meaning
-=========  ====  ================================================================
-busy       0     A command is pending
-core_reset 1     The core domain is in reset or not yet ready
-aborted    2     The last command was ended by a core reset; cleared by the next command
-recovering 3     The fabric domain waits after its own reset for the handshake to go idle
-=========  ====  ================================================================
+==========  ====  ================================================================
+Field       Bit   Meaning
+==========  ====  ================================================================
+busy        0     A command is pending
+core_reset  1     The core domain is in reset or not yet ready
+aborted     2     The last command was ended by a core reset; cleared by the next command
+recovering  3     The fabric domain waits after its own reset for the handshake to go idle
+==========  ====  ================================================================
 
 A write to COMMAND copies the staging registers and the command into the
 core domain, which sends the table write onto the broadcast bus between
@@ -409,7 +413,10 @@ partitions 2 and 7; group 2, partitions 4 and 1; group 3, partitions 6 and
 for r = 0. In shift, test_clk_g rises 1.25 g ns after test_clk_0, all with
 a 5 ns period.
 
-``scan_en`` may change only while all four test clocks are low. In test
+``scan_en`` may change only while all four test clocks are stopped low.
+Because the staggered shift clocks are never all low together, the test
+clock controller stops them for each change of ``scan_en`` and leaves at
+least 5 ns before the next edge. In test
 modes the SRAM chip enables are held off and the reset synchronizers pass
 the reset pins directly.
 

@@ -1,0 +1,163 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==========================================
+Subscription matcher: design review
+==========================================
+
+1 Scope
+=======
+
+The plan of the matcher was reviewed before design work, against the
+requirements and the plan alone. The review worked concrete cases through
+the plan, recomputed its budgets and kept only faults that it could show
+with a failing case. Findings S1 to S9 are serious and M1 to M8 minor. A
+second review of the plan, also from the requirements and the plan alone,
+added the cases R1 to R5.
+All fixes below are part of *Subscription matcher: specification* and
+*Subscription matcher: interface*. A later change of the architecture is
+reviewed in the same way and added here.
+
+2 Findings
+==========
+
+Each finding is listed in the table below with its failing case, its
+severity, the fix, and the testbench run (``+test=NAME``) or layout check
+that covers it.
+
+====  ========================================  ========  ======================================  ==========================
+ID    Failing case                              Severity  Fix                                     Covered by
+====  ========================================  ========  ======================================  ==========================
+S1    Sixteen two-word clusters at bases 0, 4,  serious   Clusters expand in address order into   bank_layouts (layouts a
+      ..., 28 queued ahead of eight at 2, 6,              four per-bank word queues. Each bank    and b)
+      ..., 30 leave banks 2 and 3 idle behind             pops its head word while it belongs to
+      an in-order pick, so 8 words per bank               the oldest event.
+      take 16 cycles. Thirty-two one-word
+      clusters grouped by bank take 28 to 32
+      cycles.
+
+S2    A cluster found in the eighth directory   serious   The latency case is stated exactly      latency, in each column
+      word scanned arrives 7 cycles after the             (one directory word, one cluster,       and with the attribute in
+      budget allows (27 against 24). A packer             distinct banks). A partial beat leaves  the last beat
+      that waits for four IDs holds a lone ID             when no further ID can join it in the
+      until the event ends.                               next cycle. The budget is recounted
+                                                          with the half-beat broadcast.
+
+S3    Thirty-two subscribers each matched in    serious   The rated case counts reported IDs (at  repeats
+      all eight partitions give 256 reported              most 16 partition beats). Events
+      IDs (64 beats, 32 cycles an event).                 beyond it run below the rate, which
+      Twelve of 32 matched twice already give             the specification and the README
+      17 beats against 16.                                state.
+
+S4    With match_ready low, software keeps      serious   A table write takes an event slot in    backpressure
+      issuing a leaf write about every 10                 each target partition. A command while
+      cycles onto a bus without backpressure,             the previous one is pending gets ERROR
+      so any finite write queue overflows and             and is counted.
+      writes are lost.
+
+S5    A core reset alone after beats 0 and 1,   serious   event_last marks the third beat.        core_reset (reset in each
+      with the feed handler still presenting              Ingress checks the count and drops and  beat position), malformed
+      beat 2. That beat is taken as beat 0,               counts a short or long event.
+      and all later events mix two events.
+
+S6    In test modes the fabric flops sit on a   serious   The fabric tree is balanced into the    Sign-off slack in shift
+      tree of about 150 ps while the core                 core window, and the fabric flops get   and capture at SS and FF,
+      flops sit in the 570 ps window. Staging             a separate chain.                       flat timing
+      bits and synchronizer inputs miss hold
+      by about 350 ps at SS and 180 ps at FF.
+
+S7    Four group trunks from the corner leave   serious   One functional trunk to the column      Flat timing in func at SS
+      about 1.1 ns of unshared clock between a            taps, a clock mux per partition at its  and FF, insertion and skew
+      broadcast register and a partition port             tap, and thin trunks for the group      script
+      register, costing about 57 ps of hold at            clocks.
+      SS on some 1,600 paths.
+
+S8    About 325 wires cross the spine between   serious   Half-beat broadcast of 64 bits,         Global-route overflow and
+      columns 0 and 1 (128-bit broadcast,                 partition scan pins on the die edge     the spine's congestion map
+      merge stream, 48 scan wires, four trunks            and one functional trunk. About two
+      with a non-default rule) against 328                thirds of the tracks stay in use.
+      usable M4 and M6 tracks.
+
+S9    A seven-stage partition tree takes 229    serious   SLVT clock buffers at both levels,      Insertion and skew script
+      to 270 ps against a 200 ps share, and               with 300 ps at the top and 270 ps in a  at every flop, slow corner
+      LVT at both levels gives 595 to 630 ps              partition.
+      of insertion against 595.
+
+M1    Three event slots cover 24 cycles of a    minor     Four slots, since raised to six by R5.  workload (cycles per
+      25-cycle credit loop at LANES = 8, so a                                                     event)
+      partition takes one event per 8.3
+      cycles.
+
+M2    A 256-bit directory word does not fit     minor     The table writer joins the four halves  table_order (directory
+      one broadcast beat, and the SRAM has no             and writes the word once.               write, then events that
+      write mask to take it in parts.                                                             match each of its four
+                                                                                                  descriptors)
+
+M3    The outline arithmetic only closed with   minor     h(h - 0.75v) = A/0.53, giving 143 um    Floorplan check script
+      no vertical channels between the                    partitions and a 598 x 299 um die at v
+      columns.                                            = 4, derived in the specification.
+
+M4    The directory SRAM did not fit beside     minor     A halo of at most 5 um toward the       The partition's placed
+      the 84 um leaf banks with a 10 um halo.             banks.                                  floorplan picture
+
+M5    A 50 um bump pitch was read as per rail,  minor     One 50 um array for both VDD and VSS,   Sign-off IR at each level
+      and the IR split was not derived. The               with pad-sized feed points, and 2.4%    with the bumps as sources,
+      drop inside a partition is about 0.2%               at the top against 0.6% in a            shift IR script
+      against several times that at the top.              partition.
+
+M6    The cell estimates left out taps and      minor     Sizing compares the synthesized count   Cell count table of the
+      hold buffers (about 6,000 per                       with the plan. The floorplan uses the   first synthesis run
+      partition), and the top's eight-lookup              placed area.
+      CAM brings it near 25,000.
+
+M7    Table writes that wait for a full drain   minor     A write takes effect once all earlier   table_order
+      make each later event wait about 17                 events have finished reading that
+      cycles behind a leaf write every 10                 table.
+      cycles, so a partition completes one
+      event per 18 cycles during a bulk load.
+
+M8    Ingress left reset with full credits      minor     Credits start at zero, and each         core_reset (beat in the
+      while the partitions, behind the reset              partition returns its slots once its    first cycle after reset),
+      pipeline, were still in reset and                   reset has ended.                        reset_min
+      dropped the first beats.
+
+R1    A short or long event is found only       serious   An abort kind on the broadcast bus.     malformed (more than six
+      after some of its halves are broadcast.             Ingress sends it in place of the next   bad events in a row, in
+      Each partition keeps a partial slot                 half, and each partition frees the      every position)
+      whose credit does not return, and after             slot and returns its credit.
+      four such events event_ready stays low
+      until a core reset.
+
+R2    In capture the partitions ran on          serious   Capture runs all flops on test_clk_0    Sign-off slack in capture
+      test_clk_1 to test_clk_3, so broadcast              through the trunk. Tap muxes select     at SS and FF, flat timing
+      and result paths crossed between pins               the group clock only while scan_en is   in capture
+      aligned only by chip routing. A pin 40              high, and scan_en changes only while
+      ps late lets a port register take the               the test clocks are low.
+      new value, and good dies fail capture
+      patterns.
+
+R3    The synchronized fabric reset holds the   serious   A selected address phase is recorded    fabric_reset (address
+      AHB slave in reset for cycles after the             in a register outside the synchronized  phase during the
+      pin rises. An address phase selected                reset, which an idle phase clears. Its  synchronizer delay, hready
+      then completes on the bus with hready               data phase waits with hreadyout low     driven apart)
+      from another slave, is not recorded, and            and is carried out when the reset
+      the write is lost with an OKAY response.            ends.
+
+R4    A fabric reset one fabric edge after a    serious   Staging registers and COMMAND fields    fabric_reset (reset in
+      command request rises clears the staging            are kept through a fabric reset.        each cycle of the
+      registers while the core samples them,              Staging and command writes get ERROR    crossing, ERROR while
+      so a mixture of old and cleared bits can            until the handshake is idle             recovering). RTL
+      be written into a live table.                       (STATUS.recovering).                    simulation cannot show the
+                                                                                                  mixture itself.
+
+R5    In the worst bank order within the rated  minor     Six event slots, derived from the full  bank_layouts (third
+      case the credit loop is 36 cycles, and              credit loop in the specification.       layout), workload
+      four slots cover only 32, so the rate
+      falls to about nine cycles per event.
+====  ========================================  ========  ======================================  ==========================
+
+All findings have a fix. Findings that only the layout can show (S6 to S9,
+M3 to M5 and R2) are covered once the first placed and routed databases of
+both levels exist, and M6 once the first synthesis has run. Until then their
+fixes rest on the budgets in the specification.

@@ -1,0 +1,640 @@
+.. ===========================================================================
+.. specification.rst : matcher architecture, floorplan and clocking
+.. ===========================================================================
+
+==========================================
+Subscription matcher: specification
+==========================================
+
+1 Design
+========
+
+The subscription matcher decides, for each normalized market-data event,
+which of up to 4,096 subscribers receive it. It sits behind a feed handler in
+the content router, and the die carries four matchers, one per feed port. The
+feed handler abuts the matcher's west edge, and the distributor that takes
+its output lies across the die to the east. Software loads the subscription
+tables over AHB-Lite on the fabric clock.
+
+Subscriptions are clustered two levels deep, first by attribute and then by
+value range. The matcher is a top level (``matcher``) holding eight identical
+hardened partitions (``match_partition``), each with one eighth of the
+subscriptions in one 64x256 directory SRAM and four 256x128 leaf SRAMs. The
+design is built in ASAP7 at 1.0 GHz.
+
+Ports, beat and table formats, registers, resets and the behaviour seen at
+the ports are specified in *Subscription matcher: interface* and are not
+repeated here.
+
+The main figures are listed in the table below.
+
+=====================================  =========================================
+Item                                   Value
+=====================================  =========================================
+Core clock (``core_clk``)              1.0 GHz
+Fabric clock (``fabric_clk``)          400 MHz, asynchronous to the core clock
+Test clocks (``test_clk_0`` to ``3``)  200 MHz
+Subscribers                            4,096 (12-bit IDs)
+Partitions                             8, in two rows of four
+Predicate lanes per partition          ``LANES`` = 8 (4 and 6 are allowed)
+Event slots per partition              6
+Throughput in the rated case           one event per 64/LANES cycles (125 M/s)
+First match in the latency case        at most 24 core cycles
+SRAMs                                  8 directory (64x256), 32 leaf (256x128)
+Planned instances (synthesized)        25,000 per partition, 17,000 in the top
+Die (estimate, section 5)              598 x 299 um
+=====================================  =========================================
+
+2 Data flow and units
+=====================
+
+2.1 Event path
+--------------
+
+An event is three 128-bit beats of sixteen 24-bit attributes, with
+``event_last`` on the third beat. The top checks the beat count, gives each
+well-formed event an 8-bit tag and broadcasts each beat unassembled as two
+64-bit halves. All eight partitions see the same bus. Each partition runs a
+two-level descent on its tables. The attribute index selects directory
+words, each directory word holds four cluster descriptors, and each matching
+cluster names a run of leaf words whose two predicates are tested. The top
+merges the eight result streams in event order, removes duplicates and packs
+four subscriber IDs into each output beat.
+
+2.2 Partition
+-------------
+
+The partition contains the units below, in pipeline order. The predicate
+lanes, the CAM and the packer form the match stage (``match_stage``).
+
+===========================  ========================================================
+Unit                         Function
+===========================  ========================================================
+``event_buffer``             Assembles the six halves of an event into one of six
+                             event slots. A table write that targets the partition
+                             also takes a slot. An abort frees the partly filled
+                             slot. One credit is returned for each freed slot,
+                             and six after reset.
+``descent``                  Holds the attribute index (16 entries in flops,
+                             cleared by reset), reads one directory word a cycle,
+                             compares the four descriptors of each word and pushes
+                             the matching clusters.
+``cluster_queue``            FIFO of event slot, leaf base (10 bits) and word count
+                             (6 bits), taking up to four pushes a cycle.
+``bank_scheduler``           Expands queued clusters in address order, up to four
+                             leaf words a cycle, into four per-bank word queues
+                             (bank = leaf address bits 1:0). Each cycle up to
+                             LANES/2 banks pop their head word while it belongs to
+                             the oldest event in the leaf stage. Expansion and pick
+                             close in one cycle.
+``leaf_ram`` x 4             The 256x128 leaf banks.
+``predicate_lane`` x LANES   Selects the predicate's attribute from the event and
+                             checks low <= value <= high. Two lanes serve one leaf
+                             word.
+``dedup_cam``                Per-event CAM of 32 subscriber IDs with four lookups a
+                             cycle. Repeats within one cycle are removed too.
+``result_packer``            Packs IDs four to a beat and marks the last beat of
+                             each event. A skid buffer sits at the port.
+``table_writer``             Joins the halves of a table write and applies it in
+                             event order (section 2.4).
+===========================  ========================================================
+
+SRAMs are reached only through the wrappers ``directory_ram`` and
+``leaf_ram``, which hold the chip enables off in test modes.
+
+2.3 Top level
+-------------
+
+The top contains the units below. They are placed along the spine in the
+same west-to-east order.
+
+=====================  =====================================================
+Unit                   Function
+=====================  =====================================================
+``clock_reset``        Root clock muxes, reset synchronizers and the reset
+                       pipeline to the partitions.
+``ahb_slave``          AHB-Lite slave and registers on the fabric clock.
+``table_loader``       Staging registers, command handshake into the core
+                       domain, counters and their snapshot to the fabric
+                       side.
+``event_ingress``      Input register, beat count check, tags, and one
+                       credit count per partition. It sends an event's first
+                       half, or a table write, only while each target
+                       partition has a free slot. Counts start at zero after
+                       reset.
+``broadcast_pipe``     Two register stages along the spine to the four column
+                       taps (64 data bits, control and valid, no
+                       backpressure). The credits return through registers
+                       as well.
+``clock_mux`` x 8      One per partition at its column tap (section 4).
+``merge_node`` x 4     One per column, chained from west to east. Each merges
+                       its column's two partitions with the stream from the
+                       west, event by event, at up to two beats a cycle.
+``match_dedup``        Per-event CAM of 32 IDs across partitions with eight
+                       lookups a cycle, compaction into four-ID beats, tag,
+                       last flag and the output register.
+=====================  =====================================================
+
+2.4 Table writes
+----------------
+
+Table writes share the broadcast bus with event halves and are ordered with
+the events as *Subscription matcher: interface*, section 7.1 states. A write
+takes a slot in each partition that it targets, so it is flow controlled by
+the same credits as an event. A directory word is joined from four halves
+and a leaf word from two, and each is written once, because the SRAMs have
+no write mask. An index or directory write is applied once all earlier
+events have finished their descent. A leaf write is applied once all earlier
+events have issued their leaf reads. Writes therefore cost a bulk load little
+throughput, and no later event reads old contents.
+
+A staging or command write while a command is pending gets an ERROR response
+and is counted. The AHB bus thus does not wait on the match output.
+
+2.5 Malformed events and aborts
+-------------------------------
+
+A beat is broadcast before its event is known to be well formed. When the
+top drops a short or long event after sending some of its halves, it sends an
+abort (kind 2 on ``bcast_ctrl``) in place of the next half. Each partition
+then frees the partly filled slot and returns its credit, so no number of bad
+events can drain the credits.
+
+2.6 Duplicates and overflow
+---------------------------
+
+Duplicate removal is exact while an event has at most 32 distinct IDs in a
+partition and at most 32 at the top. Beyond that, every matching subscriber
+is still delivered at least once, an ID may repeat, and the event is counted
+in OVERFLOW.
+
+3 Rates and latency
+===================
+
+3.1 Rated case
+--------------
+
+The rated case is an event whose descent reads at most eight directory words
+and 32 leaf words spread evenly over the four banks, and for which the
+partitions report at most 16 result beats in all, with ``match_ready`` high.
+The work of such an event at each stage is given in the table below, with
+its cycles at LANES = 8. No stage takes more than 8 cycles and most take
+exactly 8, so consecutive events must overlap in each stage without a bubble.
+
+=========================  ==================================  ============
+Stage                      Work per event                      Cycles
+=========================  ==================================  ============
+Broadcast bus              6 halves at one a cycle             6
+Directory SRAM             8 words at one a cycle              8
+Leaf banks                 8 words per bank, LANES/2 banks     8
+                           popping a cycle (64/LANES)
+Predicate lanes            64 predicates on LANES lanes        8
+                           (64/LANES)
+Partition CAM              32 IDs at four a cycle              8
+Return path                16 partition beats at two a cycle   8
+Top CAM                    64 reported IDs at eight a cycle    8
+=========================  ==================================  ============
+
+The per-bank word queues make an even spread over the banks sufficient,
+whatever the clusters' start banks and order. An in-order pick from the
+cluster queue would not keep the rate, since two layouts found in the review
+of the plan take 16 and up to 32 cycles per event with it.
+
+A subscriber matched in two partitions is reported twice, and the rated case
+counts reported IDs. At most 32 IDs split over eight partitions give at most
+15 partition beats (one partition with 29 IDs sends 8 beats and the other
+seven send a last beat each), which is inside the 16 beats that the return
+path carries in 8 cycles.
+
+3.2 Event slots
+---------------
+
+A slot is held from the cycle in which ingress sends an event's first half
+until its credit is back at ingress. At one event per T = 64/LANES cycles the
+partition needs at least (credit loop)/T slots, or the rate falls to one
+event per (credit loop)/(slots) cycles.
+
+For an ordinary rated event the loop is about 25 cycles, which four slots
+cover. The worst order of the banks within the rated case takes longer.
+Eight directory words hold, in order, eight 3-word clusters (banks 0 to 2),
+eight 1-word clusters (bank 3) and, in the last word, one 32-word cluster.
+Event A matches only the 32-word cluster and event B all the others, in
+turn. Each reads 32 words, eight per bank. B's bank-3 words come last out of
+its expansion, and bank 3 reads them one a cycle, so B's leaf reads end 20
+cycles after its first directory read. Its credit loop is counted in the
+table below.
+
+========================================================  ======
+Segment                                                   Cycles
+========================================================  ======
+Remaining five halves after the first                     5
+Port register and slot to the first directory read        3
+First directory read to the last leaf read (bank 3)       20
+Leaf read to the last compare and the slot release        5
+Credit return through the top's registers to ingress      3
+Credit loop                                               36
+========================================================  ======
+
+Four slots cover 4 x 8 = 32 cycles, so this case would run at about nine
+cycles per event (36/4). Six slots cover 48 cycles, which holds the rate with
+12 cycles to spare. A table write among events also takes a slot from that
+margin.
+
+3.3 Latency
+-----------
+
+Latency counts from the cycle in which the last input beat is accepted to the
+cycle in which ``match_valid`` rises with that event's first ID. The latency
+case is a descent that reads one directory word in each partition and finds
+one matching cluster whose words lie in distinct banks. A partial result beat
+leaves as soon as no further ID of its event can join it in the next cycle,
+in the partitions and at the top. The budget is shown in the table below.
+
+=====================================================  ======
+Stage                                                  Cycles
+=====================================================  ======
+Top input register                                     1
+Second half of the last beat                           1
+Broadcast pipeline to the partition port               2
+Partition port register to the first leaf read         7
+Leaf read                                              1
+Match stage to the result port register                4
+Merge chain (up to four nodes, column 0)               4
+Deduplication, packing and output register             3
+Total (requirement 24)                                 23
+=====================================================  ======
+
+The merge chain row is the worst case, for a match in column 0. A matching
+attribute in the last beat is the worst case of the descent, because its
+value reaches the partitions last.
+
+3.4 Outside the rated case
+--------------------------
+
+An event outside the rated case takes longer but is processed correctly.
+More directory words, more leaf words or an uneven spread over the banks cost
+cycles in proportion. When repeats across partitions push the reports past 16
+beats per event, the event runs below the rate. Removing up to 224 repeats in
+eight cycles (32 subscribers each reported by all eight partitions) would
+need 32 CAM lookups a cycle at the top, which is not provided. The README
+lists this limit. Events with more than 32 distinct IDs are handled as
+section 2.6 states.
+
+4 Clocks, modes and test
+========================
+
+4.1 Clocks
+----------
+
+The clocks are listed in the table below.
+
+===================  =========  ======================================================
+Clock                Period     Use
+===================  =========  ======================================================
+``core_clk``         1.0 ns     Core domain of the top and all partition flops in func
+``fabric_clk``       2.5 ns     AHB slave and staging registers, asynchronous to core
+``test_clk_0``       5.0 ns     All flops in capture, the top and group 0 in shift
+``test_clk_1`` to 3  5.0 ns     Partitions of groups 1 to 3 in shift
+===================  =========  ======================================================
+
+The fabric and core domains cross only through the command handshake and
+the status and counter snapshot paths, each through two-flop synchronizers
+(``sync_cell``) with bounded delay.
+
+4.2 Modes
+---------
+
+The three modes are set by two inputs, as the table below shows.
+
+=======  =========  =======  =================================================
+Mode     test_mode  scan_en  Clock of the flops
+=======  =========  =======  =================================================
+func     0          0        ``core_clk``, and ``fabric_clk`` in the fabric domain
+shift    1          1        ``test_clk_g`` in group g, ``test_clk_0`` in the top
+capture  1          0        ``test_clk_0`` everywhere, through the core trunk
+=======  =========  =======  =================================================
+
+With ``test_mode`` high the root muxes put ``test_clk_0`` on the core trunk
+and on the fabric tree. Each partition's clock mux at its column tap selects
+its group's test clock only while ``test_mode`` and ``scan_en`` are both
+high, and the trunk otherwise. In capture all partitions therefore run on
+``test_clk_0`` through the same trunk as the top's core flops, and the fabric
+flops take it through the fabric tree, balanced into the same window. A
+capture across the separately routed test clock pins would depend on their
+alignment at the chip level within the 8 ps hold uncertainty, which no
+sign-off run can show.
+
+``scan_en`` may change only while all four test clocks are low, because the
+tap muxes switch between two clocks when it does.
+
+In test modes the reset synchronizers pass the reset pins straight through,
+since scan flops (``SDFH*``) have no asynchronous reset and the design resets
+synchronously. Integrated clock gates take ``scan_en`` on their test enable.
+The SRAM chip enables are held off.
+
+4.3 Shift groups
+----------------
+
+Shift runs in four groups, staggered so that the flops of only one group
+switch at a time. Group g is clocked by ``test_clk_g``, which rises at
+1.25 g ns in each 5.0 ns period. The groups pair partitions diagonally to
+spread the shift current, as the table below shows. Partition p = 2c + r
+stands in column c from the west, in the south row for r = 0.
+
+=====  ===========  ==============  ======================
+Group  Clock        Rising edge     Flops
+=====  ===========  ==============  ======================
+0      test_clk_0   0 ns            partitions 0 and 5, top
+1      test_clk_1   1.25 ns         partitions 2 and 7
+2      test_clk_2   2.50 ns         partitions 4 and 1
+3      test_clk_3   3.75 ns         partitions 6 and 3
+=====  ===========  ==============  ======================
+
+Partition p has chains 4p to 4p+3, the top's core flops have chains 32 to
+35 and its fabric flops chain 36. No chain crosses a group, and each ends on
+separate top-level ``scan_in`` and ``scan_out`` bits. Functional paths between
+groups remain and are timed in shift at their offsets, at SS and FF. Their
+hold checks lie a full group offset apart. The top's fabric flops run on
+``test_clk_0`` in test modes, and their tree is balanced into the core tree's
+window so that the staging bits and synchronizer inputs keep hold.
+
+4.4 Resets
+----------
+
+Both reset pins are asynchronous, active low and synchronized inside the
+top. Partitions take a synchronous ``rst_n`` from the core reset through a
+two-register pipeline per partition, whose last register stands at the
+column tap. The minimum reset length is 20 ns with both clocks running (20
+core cycles, 8 fabric cycles). That is long enough for the reset to pass
+the synchronizers and the partition pipeline and to clear all register
+stages and the command handshake in both domains. The effect of each
+reset alone is stated in *Subscription matcher: interface*, section 8.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The top is a 2:1 rectangle with the partitions in two rows of four, the
+north row mirrored about the x axis, so that the pin edge of each partition
+faces a horizontal spine channel at mid-height. The partitions abut the north and
+south die edges. The channels are a 12 um spine, 12 um west and east strips
+and vertical channels v between the columns. All channels are plain and at
+most 12 um wide.
+
+For a partition w wide and h tall the outline is
+
+    W = 4w + 3v + 24,  H = 2h + 12.
+
+The 2:1 ratio W = 2H then needs w = h - 0.75v, so the partitions are
+slightly taller than wide. A partition of placed area A (standard cells with
+taps and hold buffers, plus SRAMs) at 53% utilization of its core then has
+
+    h (h - 0.75v) = A / 0.53.
+
+The figures below are estimates and will be replaced by the synthesized
+area. The SRAM area comes from the LEFs, as the table below shows.
+
+===============================  ========================  ==========
+Macro                            Size (um)                 Area (um2)
+===============================  ========================  ==========
+Directory, ``fakeram7_64x256``   33.25 x 46.80             1,556
+Leaf bank, ``fakeram_256x128``   16.72 x 84.00 (x 4)       5,618
+SRAM per partition                                         7,174
+===============================  ========================  ==========
+
+With v = 4 um the floorplan is drawn at h = 143.5 um and w = 140.5 um, giving
+a die of 598 x 299 um. That outline holds A = 0.53 x 20,162 = 10,686 um2, or
+about 3,500 um2 of cells, taps and hold buffers beside the SRAMs. An estimate
+of 3,900 um2 would give h = 146 um and a die of 608 x 304 um, so each 100 um2
+of cell area moves h by about 0.65 um and the die height by 1.3 um.
+
+5.2 Partition
+-------------
+
+The partition is drawn as a south-row partition. Its functional pins sit on
+the north edge, facing the spine, with the clock pin at the centre. Its scan
+pins sit on the south edge, which is a die edge, where they meet the top's
+scan ports, so no chain wire runs along the spine. The directory SRAM stands
+near the pin edge beside the event buffer and descent, with a halo of at most
+5 um toward the leaf banks (46.8 + 5 + 84 = 135.8 um of the 143.5 um height).
+The four leaf banks stand in two facing pairs, one bank of each pair
+mirrored, because all SRAM pins lie on one side edge on M4. The predicate
+lanes sit in the channel between each pair, and the CAM and packer lie back
+toward the pin edge. Each SRAM input has room for about five hold buffers.
+Routing uses M1 to M6.
+
+5.3 Top
+-------
+
+The spine holds all top logic in west-to-east data-flow order, with ingress
+at the west end, the broadcast pipeline and the merge nodes along it, and
+deduplication and egress at the east end. The west strip holds the event and
+AHB pins, the test clocks and controls, and the clock entry and root mux at
+the southwest corner. The east strip holds the match pins. Routing uses M1
+to M7, and M8 and M9 carry power only.
+
+The spine is busiest between columns 0 and 1. Its load there is estimated in
+the table below, against the horizontal tracks of a 12 um channel (M4 at
+48 nm, 250 tracks, and M6 at 64 nm, 187 tracks), of which about 328 remain
+after the global-route adjustment.
+
+===============================================  =========
+Wires between columns 0 and 1                    Count
+===============================================  =========
+Broadcast data, control and valid                86
+Merge stream, two beats of 54 bits, handshake    111
+Credits and resets of columns 1 to 3             12
+Static controls                                  2
+Clock trunks with double width and spacing       about 12
+Total (about two thirds of 328 tracks)           about 223
+===============================================  =========
+
+6 Clock tree
+============
+
+The core clock enters at the southwest corner next to the chip's clock
+generator. The top's tree is a designed trunk. One root mux at the corner
+passes ``core_clk``, or ``test_clk_0`` in test modes. The trunk runs north
+along the west strip to the spine and east along the spine, with a tap at
+each column centre, on upper layers with a non-default rule, delay-balanced
+so that the western taps match the eastern. At each tap a clock mux for each
+of the column's two partitions selects the trunk, or in shift that
+partition's group clock, which reaches the taps on a separate thin trunk.
+The functional and capture clocks share one path to the taps, which keeps
+OCV off the broadcast and result boundary paths. The top's flops are
+balanced into the partitions' window, and SRAM clock pins are taken off the
+macro tree onto the register tree.
+
+The budget at the slow corner is given in the table below. It applies to
+all flops and SRAMs of both levels.
+
+=================================================================  ============================
+Segment                                                            Budget
+=================================================================  ============================
+``core_clk`` pin through root mux, trunk and tap mux to ``clk``    300 ps, within 30 ps across
+                                                                   the eight partition pins
+Partition ``clk`` pin to its flops and SRAMs                       270 ps, skew 50 ps
+Insertion delay (requirement 595 ps)                               570 ps
+Skew at each flop, both levels (requirement 100 ps)                80 ps
+=================================================================  ============================
+
+The budget assumes SLVT clock buffers at both levels. With LVT buffers the
+top's segment to column 3 comes to about 325 ps and a seven-stage partition
+tree to 229 to 270 ps, 595 to 630 ps in all, which misses the requirement.
+The clock buffers are a small share of the cells, well inside the 32% SLVT
+cap.
+
+7 Power and IR
+==============
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its power pins
+on M6. The top has M7 straps that land on the partitions' M6 pins and an M8
+and M9 mesh over the whole outline. One bump array on a 50 um pitch covers
+the outline, with VDD and VSS alternating and each bump feeding the M9 straps
+under its pad. On a 598 x 299 um die that is 12 x 6 = 72 bumps, 36 per rail.
+
+Static IR drop is at most 3% of the supply per rail. The drops of the two
+levels add, so the limit is split as 2.4% at the top and 0.6% in a
+partition, because the drop inside a partition, from its M6 pins, is small
+against that of the top mesh. The requirement applies at 1.25 times the
+power of the sustained-rate workload, and static drop scales linearly with
+current, so the specification's limits at the workload's own power are
+1.92% and 0.48%. The second case is shift, with one group's current, half
+its flops toggling, spread over the 1.25 ns to the next group's edge. It is
+held to the same 2.4% and 0.6% by the project's shift IR script.
+
+SRAM power for IR analysis is taken as 2.0 mW per leaf bank and 1.5 mW per
+directory at a read every cycle, 9.5 mW per partition and 76 mW in all.
+These figures are estimates, since the SRAM models are abstract.
+
+8 Margins and timing
+====================
+
+Sign-off timing uses the corners and margins in the table below.
+
+==========================  =================================================
+Item                        Value
+==========================  =================================================
+Setup corner                SS, 0.63 V, 100 C
+Hold corners                SS and FF
+On-chip variation           5% early and late, on cells and nets
+SRAM derate                 10% (their views are typical-only)
+Core and test clocks        30 ps setup and 8 ps hold uncertainty
+Fabric clock                75 ps uncertainty
+Modes                       func, shift and capture, each at both corners
+==========================  =================================================
+
+The port budgets of the top are given in the table below. They count from
+the mean clock arrival at the port registers, with a minimum of 0 ps.
+
+=============  ============  =======  ===============================================
+Ports          Clock         Budget   Reason
+=============  ============  =======  ===============================================
+``event_*``    core_clk      400 ps   The feed handler abuts the west edge
+``match_*``    core_clk      500 ps   The distributor lies across the die to the east
+``h*``         fabric_clk    1.1 ns   AHB-Lite inputs and outputs
+=============  ============  =======  ===============================================
+
+Each partition port is registered inside the partition and faces a register
+of the top at its column tap, the broadcast pipeline's second stage on the
+way in and the merge node on the way out. Each boundary path is therefore one
+register-to-register hop across half the spine, and the partition's port
+budgets are set in its constraints from that arrangement.
+
+The domain crossings are bounded by a maximum delay that ignores clock
+latency, and their hold checks are removed. Any other timing exception has
+a written reason beside it, and none is a blanket false path. SLVT cells stay
+at or below 32% of the cells at each level. The bank scheduler's expansion
+and pick close in one 1.0 ns cycle, like all register-to-register paths,
+which allows about 18 gate levels at SS.
+
+Size is judged on the synthesized cell count with scan flops, against the
+planned 25,000 per partition and 17,000 in the top. The placed count, with
+taps, hold buffers and the clock tree, is reported beside it. The top's
+eight-lookup CAM is expected to take it above 17,000.
+
+9 Verification
+==============
+
+9.1 Testbench
+-------------
+
+The self-checking top-level testbench (``matcher_tb``) is written from
+*Subscription matcher: interface* by someone other than the RTL's authors.
+It checks each match beat against a reference model (set of IDs per event,
+event order, tags, one last beat per event, reserved bits and empty slots at
+0) and loads the tables over AHB as software would. A run passes when its
+last line is BENCH PASS. Its twelve runs are listed in the table below.
+*Subscription matcher: design review* names the run that covers each finding
+of the review of the plan.
+
+================  ================================================================
+Run (+test=)      What it covers
+================  ================================================================
+workload          Sustained rated case, which also gives the activity for power.
+                  Prints ``FIGURE cycles_per_event`` (at most 64/LANES) and
+                  ``FIGURE lanes``.
+latency           Latency case with the match in each of the four columns and in
+                  the last beat. Prints ``FIGURE first_match_cycles`` (at most 24).
+bank_layouts      The two cluster layouts of review finding S1 and the bank order
+                  of section 3.2, each at 64/LANES cycles per event.
+repeats           Subscribers matched in several partitions. Exact delivery, and
+                  the measured rate beside the rated one.
+backpressure      ``match_ready`` low for 2 us while table commands are issued.
+                  ERROR responses, ERRORS, ``busy``, and no write lost or
+                  reordered.
+table_order       Index, directory and leaf writes among events, to one partition
+                  and to all. Each event sees the tables of its place in the order.
+core_reset        Core reset alone in mid-traffic and in each beat position, a beat
+                  offered in the first cycle after reset, a command ended by reset.
+fabric_reset      Fabric reset alone in mid-traffic and in each cycle of a command's
+                  crossing, an address phase during the reset's synchronizer delay
+                  with ``hready`` from another slave, the first access after reset.
+reset_min         Both resets at 20 ns, alone and together, in mid-traffic.
+overflow          More than 32 matches in a partition and at the top.
+malformed         Short and long events in each position, more than six in a row,
+                  with good events between. No credit may leak.
+ahb               Registers, ID, each ERROR case, ERRORS, unlisted addresses,
+                  back-to-back transfers and wait states.
+================  ================================================================
+
+The sign-off command repeats all runs on the synthesized and final netlists
+from three random start states and from all ones, and measures line and
+branch coverage and mutant detection over the runs. Unit testbenches of the
+bank scheduler, match stage, ingress, merge and deduplication, and the AHB
+slave with the table loader, stand beside the top-level testbench.
+
+9.2 Implementation checks
+-------------------------
+
+The sign-off command judges equivalence, clock-domain crossings, setup and
+hold in all modes at SS and FF with extracted parasitics, port budgets,
+slew, capacitance and fanout, placement, routing, the power grid, static IR
+at the workload's power, DRC and LVS, at each level. Scripts of the project
+cover the rest, as the table below shows.
+
+=========================  ================================================================
+Script                     What it checks
+=========================  ================================================================
+Shift simulation           Walks each chain through all four groups on the final netlist.
+Four-state simulation      No control output is unknown after reset.
+Flat timing                Setup and hold across the hierarchy, in all modes, at SS and FF.
+Insertion and skew         Insertion delay and skew at each flop of both levels (section 6).
+Floorplan check            Utilization, outlines, channel widths, halos, pin sides, macro
+                           orientation, chains, routing layers and SLVT share.
+Shift IR                   Static drop of the shift case at each level (section 7).
+=========================  ================================================================
+
+10 Estimates
+============
+
+The SRAMs are the kit's abstract models, with typical-only timing views,
+and the project simulates them with behavioral models written for it
+(registered read, old data on a read during a write). Figures that rest on
+them are estimates: the SRAM timing arcs and their 10% derate, SRAM power
+and the IR results that include it, the clock budget at the SRAM clock
+pins, and the partition size, which also rests on an estimated cell area
+until synthesis replaces it. Measured results are kept with the runs and in the README,
+together with whatever has not yet been run.
