@@ -301,8 +301,11 @@ reach before it writes that entry.
 ===========
 
 The registers are reached over AHB-Lite on ``fabric_clk``. Only 32-bit
-transfers at word-aligned addresses are accepted; the response is OKAY
-unless this section says ERROR. Reads of addresses not listed return 0.
+transfers at word-aligned addresses are accepted, and any other size or
+alignment gets ERROR. Every transfer has one wait state. The response is
+OKAY unless this section says ERROR. The counters EVENTS, MALFORMED and
+OVERFLOW are copied into the fabric domain continuously, lag the core by up
+to 25 ns, and read 0 while the core domain is in reset. Reads of addresses not listed return 0.
 Writes to read-only or unlisted addresses are ignored.
 
 =======  ==========  ====  ======================================================
@@ -344,8 +347,9 @@ recovering  3     The fabric domain waits after its own reset for the handshake 
 
 A write to COMMAND copies the staging registers and the command into the
 core domain, which sends the table write onto the broadcast bus between
-two events. ``busy`` is set by the write and cleared when the table write
-has been sent on the broadcast bus. A write to a staging register or to
+two events. ``busy`` is set by the write and cleared once the table write
+has been sent on the broadcast bus and the command handshake has returned
+to idle, at most 25 ns after the send. A write to a staging register or to
 COMMAND is answered with ERROR, and is not carried out, while ``busy``,
 ``core_reset`` or ``recovering`` is set.
 
@@ -382,8 +386,9 @@ A core reset alone:
 
 A fabric reset alone:
 
-* resets the AHB slave, the COMMAND fields other than staging data, and
-  ERRORS; the staging registers are kept;
+* resets the AHB slave and ERRORS; the staging registers and the command
+  fields are kept, so that a command already crossing is taken whole, and
+  COMMAND reads 0 until it is written again;
 * lets a table write that the core domain has already taken complete;
 * sets ``recovering`` until the command handshake is idle, and staging and
   command writes get ERROR while it is set;
