@@ -46,6 +46,7 @@ module bank_scheduler
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
   localparam int PENDING_BITS = 7;
+  localparam int BANK_BITS    = $clog2(BANKS);
 
   // ==========================================================================
   // Expansion
@@ -407,7 +408,10 @@ module bank_scheduler
   // Bank pick
   // ==========================================================================
   // A bank pops its head word only while it belongs to the oldest item, so
-  // every cycle carries the words of one event.
+  // every cycle carries the words of one event. Below eight lanes the search
+  // starts after the last bank served, because a fixed order leaves the last
+  // bank to drain alone at the end of every event (16 cycles instead of 11
+  // for 32 even words at LANES = 6).
   logic                                   issue_valid;
   logic                                   issue_write;
   logic [BANKS-1:0]                       issue_read;
@@ -417,17 +421,39 @@ module bank_scheduler
   logic                                   load;
   logic [BANKS-1:0]                       eligible;
   logic                                   write_go;
+  logic [BANK_BITS-1:0]                   pick_first;
+  logic [BANK_BITS-1:0]                   pick_last;
 
   assign issue_fire = issue_valid & (issue_write | stage_ready);
   assign load       = ~issue_valid | issue_fire;
 
   always_comb begin
-    pop_words = '0;
     for (int b = 0; b < BANKS; b++) begin
       eligible[b] = head_valid & ~head_write & (queue_count[b] != '0) &
                     (queue_slot[b][queue_read_pointer[b]] == head_slot);
-      pop[b]      = load & eligible[b] & (pop_words < 3'(PICKS));
-      pop_words   = pop_words + 3'(pop[b]);
+    end
+  end
+
+  always_comb begin
+    logic [BANK_BITS-1:0] bank;
+    pop       = '0;
+    pop_words = '0;
+    pick_last = pick_first - 1'b1;
+    for (int k = 0; k < BANKS; k++) begin
+      bank = (PICKS < BANKS) ? pick_first + BANK_BITS'(k) : BANK_BITS'(k);
+      if (load && eligible[bank] && (PICKS >= BANKS || pop_words < 3'(PICKS))) begin
+        pop[bank] = 1'b1;
+        pop_words = pop_words + 3'd1;
+        pick_last = bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_first <= '0;
+    end else if (pop != '0) begin
+      pick_first <= pick_last + 1'b1;
     end
   end
 

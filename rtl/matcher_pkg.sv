@@ -8,7 +8,7 @@ package matcher_pkg;
   // Sizes
   // ------------------------------------------------------------------------
   // predicate lanes per partition: 4, 6 or 8
-  localparam int LANES           = 8;
+  localparam int LANES           = 4;
 
   localparam int PARTITIONS      = 8;
   localparam int ATTRIBUTES      = 16;

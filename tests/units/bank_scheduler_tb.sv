@@ -197,6 +197,15 @@ module bank_scheduler_tb;
     end
   endfunction
 
+  // full cluster queue: every descriptor of every directory word matches
+  function automatic void layout_full(int offset);
+    int n;
+    n = new_event(8);
+    for (int i = 0; i < 32; i++) begin
+      add_cluster(n, i / 4, i % 4, (2 * i + offset) % 1024, 2);
+    end
+  endfunction
+
   // ------------------------------------------------------------------------
   // Random numbers
   // ------------------------------------------------------------------------
@@ -227,12 +236,14 @@ module bank_scheduler_tb;
 
   // ------------------------------------------------------------------------
   // Descent model: one directory word a cycle, pushes three cycles later,
-  // reads issued only while the queue has room for every word in flight
+  // reads issued only while the queue has room for every push still to come
   // ------------------------------------------------------------------------
   int  cycle;
   int  passed;
   int  failed;
   bit  random_ready;
+  bit  hold_ready;
+  int  peak_occupancy;
   int  next_item;
   int  next_word;
   int  last_start;
@@ -282,6 +293,8 @@ module bank_scheduler_tb;
     model_push_valid = '0;
     model_order_push = 1'b0;
     stage_ready   = 1'b1;
+    hold_ready    = 0;
+    peak_occupancy = 0;
     next_item     = 0;
     next_word     = 0;
     last_start    = -100;
@@ -302,6 +315,7 @@ module bank_scheduler_tb;
 
   // drive one cycle of the descent model
   function automatic void descent_step();
+    int queued;
     int in_flight;
     bit issue;
     int slot;
@@ -347,13 +361,17 @@ module bank_scheduler_tb;
     stage_valid[0] = 0;
     model_order_push     = 1'b0;
 
+    // The pushes registered for this edge and those formed above are not yet
+    // in the occupancy, so they are counted exactly, as the descent counts
+    // its stage 3. Leaving them out lets the queue overrun its depth.
+    queued = int'(occupancy) + $countones(push_valid) + $countones(model_push_valid);
     in_flight = 0;
     for (int i = 0; i < STAGES; i++) begin
       if (stage_valid[i]) in_flight++;
     end
 
     if (next_item >= item_count) return;
-    if (int'(occupancy) + 4 * (in_flight + 1) > QUEUE_DEPTH) return;
+    if (queued + 4 * (in_flight + 1) > QUEUE_DEPTH) return;
 
     // leaf writes go to the order at once
     if (next_word == 0 && item_write[next_item]) begin
@@ -402,6 +420,10 @@ module bank_scheduler_tb;
   // Monitor: reads, ends and writes in item order
   // ------------------------------------------------------------------------
   function automatic void monitor_step();
+    if (int'(occupancy) > peak_occupancy) begin
+      peak_occupancy = int'(occupancy);
+    end
+
     // words handed to the match stage, from reads issued a cycle earlier
     if (leaf_event_end) begin
       int n;
@@ -467,7 +489,9 @@ module bank_scheduler_tb;
       order_slot    <= model_order_slot;
       order_write   <= model_order_write;
       order_address <= model_order_address;
-      if (random_ready) begin
+      if (hold_ready) begin
+        stage_ready <= 1'b0;
+      end else if (random_ready) begin
         stage_ready <= random_below(4) != 0;
       end else begin
         stage_ready <= 1'b1;
@@ -488,6 +512,8 @@ module bank_scheduler_tb;
     repeat (4) @(posedge clk);
     check(leaf_item == item_count, $sformatf("%s: %0d of %0d items finished", name,
                                              leaf_item, item_count));
+    check(peak_occupancy <= QUEUE_DEPTH, $sformatf("%s: cluster queue held %0d of %0d entries",
+                                                   name, peak_occupancy, QUEUE_DEPTH));
     events = 0;
     first  = -1;
     last   = -1;
@@ -505,6 +531,7 @@ module bank_scheduler_tb;
   endtask
 
   real per_event;
+  int  hold_limit;
 
   initial begin
     cycle        = 0;
@@ -536,6 +563,31 @@ module bank_scheduler_tb;
     run_items("alternating", 8, per_event);
     $display("FIGURE alternating_cycles_per_event %0.2f", per_event);
     check(per_event <= 64.0 / LANES, "alternating layout below rate");
+
+    // Cluster queue filled until no further directory word fits, behind a
+    // stopped match stage, with leaf writes, an empty event and an event of
+    // unmatched words in between
+    reset_bench();
+    clear_items();
+    layout_full(0);
+    layout_full(128);
+    new_write(5);
+    void'(new_event(0));
+    layout_full(256);
+    void'(new_event(3));
+    layout_full(384);
+    new_write(517);
+    layout_full(512);
+    layout_full(640);
+    hold_ready = 1;
+    hold_limit = cycle + 2000;
+    while (int'(occupancy) <= QUEUE_DEPTH - 4 && cycle < hold_limit) @(posedge clk);
+    repeat (20) @(posedge clk);
+    hold_ready = 0;
+    check(peak_occupancy > QUEUE_DEPTH - 4, $sformatf("full queue: cluster queue reached %0d of %0d",
+                                                      peak_occupancy, QUEUE_DEPTH));
+    $display("FIGURE full_queue_held_occupancy %0d", peak_occupancy);
+    run_items("full queue", 0, per_event);
 
     // random clusters, leaf writes and a stalling match stage
     reset_bench();
