@@ -66,15 +66,15 @@ the banks from bank 0, now starts after the last bank served, so that no
 bank drains alone at the end of an event when fewer than four banks pop
 per cycle.
 
-========================  ============  ============
-Bench (LANES = 4)         Before        After
-========================  ============  ============
-bank_scheduler_tb         1 failed      0 failed
-S1 paired, cycles/event   16.00         16.00
-S1 grouped, cycles/event  16.00         16.00
-Alternating, cycles/event 16.00         16.00
-match_partition_tb        0 failed      0 failed
-========================  ============  ============
+==========================  ============  ============
+Bench (LANES = 4)           Before        After
+==========================  ============  ============
+bank_scheduler_tb           1 failed      0 failed
+S1 paired, cycles/event     16.00         16.00
+S1 grouped, cycles/event    16.00         16.00
+Alternating, cycles/event   16.00         16.00
+match_partition_tb          0 failed      0 failed
+==========================  ============  ============
 
 At LANES = 6 the scheduler needs 11 cycles for 32 words (three a cycle),
 not 10.67, because one leaf-stage cycle carries one event. LANES = 6 is not
