@@ -84,8 +84,8 @@ S9    A seven-stage partition tree takes 229    serious   SLVT clock buffers at 
       LVT at both levels gives 595 to 630 ps              partition.
       of insertion against 595.
 
-M1    Three event slots cover 24 cycles of a    minor     Four slots, since raised to six by R5.  workload (cycles per
-      25-cycle credit loop at LANES = 8, so a                                                     event)
+M1    Three event slots cover 24 cycles of a    minor     Slots derived from the full credit      workload (cycles per
+      25-cycle credit loop at LANES = 8, so a             loop (R5); four at LANES = 4.           event)
       partition takes one event per 8.3
       cycles.
 
@@ -151,10 +151,13 @@ R4    A fabric reset one fabric edge after a    serious   Staging registers and 
       be written into a live table.                       (STATUS.recovering).                    simulation cannot show the
                                                                                                   mixture itself.
 
-R5    In the worst bank order within the rated  minor     Six event slots, derived from the full  bank_layouts (third
-      case the credit loop is 36 cycles, and              credit loop in the specification.       layout), workload
-      four slots cover only 32, so the rate
-      falls to about nine cycles per event.
+R5    In the worst bank order within the rated  minor     The slot count is derived from the      bank_layouts (third
+      case the credit loop is 36 cycles, and              full credit loop in the specification.  layout), workload
+      four slots cover only 32, so the rate               Trial synthesis then set LANES = 4,
+      falls to about nine cycles per event.               where the loop of about 40 cycles
+                                                          needs three slots at 16 cycles per
+                                                          event; four are built, with room for a
+                                                          table write among events.
 ====  ========================================  ========  ======================================  ==========================
 
 All findings have a fix. Findings that only the layout can show (S6 to S9,

@@ -75,7 +75,7 @@ contents, so nothing matches until software writes the indexes again. At
 power-up the SRAM contents are undefined, and software must write each
 directory and leaf word that an index entry can reach before it writes that
 entry. After a core reset ``event_ready`` stays low until all partitions
-have returned their six credits. A core reset may also end the match stream
+have returned their four credits. A core reset may also end the match stream
 inside an event, so the distributor must drop a partial event at that point.
 
 In test modes the reset synchronizers are bypassed and the reset pins drive

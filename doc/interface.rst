@@ -115,13 +115,13 @@ carrying bits 64k+63 to 64k of the table word. The halves of one event or
 one write are sent without any other broadcast word between them, but not
 necessarily in consecutive cycles.
 
-Each partition holds six event slots. A slot is taken by the first half of
+Each partition holds four event slots. A slot is taken by the first half of
 an event, and by the first half of a table write that targets the
 partition. Writes to other partitions are ignored and take no slot. The top
 keeps a credit count for each partition and sends a first half only when
 every partition that it goes to has a free slot. A partition returns a
 credit (a one-cycle pulse on ``bcast_credit``) when a slot is freed, and
-returns six credits, one per cycle, after its reset ends. The top's counts
+returns four credits, one per cycle, after its reset ends. The top's counts
 start at zero.
 
 An abort frees the slot of the event that is partly sent, and the partition
@@ -209,7 +209,7 @@ The rated case is an event whose descent reads at most eight directory
 words and 32 leaf words spread evenly over the four banks (eight per bank),
 for which the partitions report at most 16 beats in all, with
 ``match_ready`` held high. The matcher then accepts one event every
-64/LANES cycles (8 cycles at LANES = 8). Outside the rated case the event
+64/LANES cycles (16 cycles at LANES = 4). Outside the rated case the event
 takes longer but is processed correctly; in particular, an event whose
 repeats across partitions make the reports exceed 16 beats runs below the
 rate.

@@ -36,9 +36,9 @@ Fabric clock (``fabric_clk``)          400 MHz, asynchronous to the core clock
 Test clocks (``test_clk_0`` to ``3``)  200 MHz
 Subscribers                            4,096 (12-bit IDs)
 Partitions                             8, in two rows of four
-Predicate lanes per partition          ``LANES`` = 8 (4 and 6 are allowed)
-Event slots per partition              6
-Throughput in the rated case           one event per 64/LANES cycles (125 M/s)
+Predicate lanes per partition          ``LANES`` = 4 (section 3.1)
+Event slots per partition              4 (section 3.2)
+Throughput in the rated case           one event per 64/LANES cycles (62.5 M/s)
 First match in the latency case        at most 24 core cycles
 SRAMs                                  8 directory (64x256), 32 leaf (256x128)
 Planned instances (synthesized)        25,000 per partition, 17,000 in the top
@@ -70,11 +70,11 @@ lanes, the CAM and the packer form the match stage (``match_stage``).
 ===========================  ========================================================
 Unit                         Function
 ===========================  ========================================================
-``event_buffer``             Assembles the six halves of an event into one of six
+``event_buffer``             Assembles the six halves of an event into one of four
                              event slots. A table write that targets the partition
                              also takes a slot. An abort frees the partly filled
                              slot. One credit is returned for each freed slot,
-                             and six after reset.
+                             and four after reset.
 ``descent``                  Holds the attribute index (16 entries in flops,
                              cleared by reset), reads one directory word a cycle,
                              compares the four descriptors of each word and pushes
@@ -177,19 +177,23 @@ in OVERFLOW.
 The rated case is an event whose descent reads at most eight directory words
 and 32 leaf words spread evenly over the four banks, and for which the
 partitions report at most 16 result beats in all, with ``match_ready`` high.
-The work of such an event at each stage is given in the table below, with
-its cycles at LANES = 8. No stage takes more than 8 cycles and most take
-exactly 8, so consecutive events must overlap in each stage without a bubble.
+The matcher then takes one event every 64/LANES cycles.
+
+The number of predicate lanes was set by a trial synthesis of the partition
+at LANES = 4, 6 and 8, which gave 27,035, 34,331 and 30,978 cells against
+the planned 25,000 (run 001). LANES = 4 comes nearest, so the rated rate is
+one event per 16 cycles, or 62.5 million events per second. The work of a
+rated event at each stage is given in the table below. The leaf banks and
+the predicate lanes set the rate, and the other stages have room to spare.
 
 =========================  ==================================  ============
 Stage                      Work per event                      Cycles
 =========================  ==================================  ============
 Broadcast bus              6 halves at one a cycle             6
 Directory SRAM             8 words at one a cycle              8
-Leaf banks                 8 words per bank, LANES/2 banks     8
-                           popping a cycle (64/LANES)
-Predicate lanes            64 predicates on LANES lanes        8
-                           (64/LANES)
+Leaf banks                 32 words, LANES/2 = 2 banks         16
+                           popping a cycle
+Predicate lanes            64 predicates on 4 lanes            16
 Partition CAM              32 IDs at four a cycle              8
 Return path                16 partition beats at two a cycle   8
 Top CAM                    64 reported IDs at eight a cycle    8
@@ -198,7 +202,9 @@ Top CAM                    64 reported IDs at eight a cycle    8
 The per-bank word queues make an even spread over the banks sufficient,
 whatever the clusters' start banks and order. An in-order pick from the
 cluster queue would not keep the rate, since two layouts found in the review
-of the plan take 16 and up to 32 cycles per event with it.
+of the plan take twice the rated time and more with it. When fewer than four
+banks pop in a cycle, the pick starts after the last bank served, so that no
+bank is left to drain alone at the end of an event.
 
 A subscriber matched in two partitions is reported twice, and the rated case
 counts reported IDs. At most 32 IDs split over eight partitions give at most
@@ -214,31 +220,31 @@ until its credit is back at ingress. At one event per T = 64/LANES cycles the
 partition needs at least (credit loop)/T slots, or the rate falls to one
 event per (credit loop)/(slots) cycles.
 
-For an ordinary rated event the loop is about 25 cycles, which four slots
-cover. The worst order of the banks within the rated case takes longer.
-Eight directory words hold, in order, eight 3-word clusters (banks 0 to 2),
-eight 1-word clusters (bank 3) and, in the last word, one 32-word cluster.
-Event A matches only the 32-word cluster and event B all the others, in
-turn. Each reads 32 words, eight per bank. B's bank-3 words come last out of
-its expansion, and bank 3 reads them one a cycle, so B's leaf reads end 20
-cycles after its first directory read. Its credit loop is counted in the
-table below.
+The worst order of the banks within the rated case sets the loop. Eight
+directory words hold, in order, eight 3-word clusters (banks 0 to 2), eight
+1-word clusters (bank 3) and, in the last word, one 32-word cluster. Event A
+matches only the 32-word cluster and event B all the others, in turn. Each
+reads 32 words, eight per bank, and B's bank-3 words come last out of its
+expansion. The loop of B is counted in the table below for LANES = 4.
 
 ========================================================  ======
 Segment                                                   Cycles
 ========================================================  ======
 Remaining five halves after the first                     5
 Port register and slot to the first directory read        3
-First directory read to the last leaf read (bank 3)       20
+First directory read to the last leaf read (about)        24
 Leaf read to the last compare and the slot release        5
 Credit return through the top's registers to ingress      3
-Credit loop                                               36
+Credit loop                                               40
 ========================================================  ======
 
-Four slots cover 4 x 8 = 32 cycles, so this case would run at about nine
-cycles per event (36/4). Six slots cover 48 cycles, which holds the rate with
-12 cycles to spare. A table write among events also takes a slot from that
-margin.
+At LANES = 4 (T = 16) three slots cover 48 cycles, and four slots cover 64,
+which leaves 24 cycles for a table write among events, since a write takes
+a slot too. The partition has four slots. At LANES = 8 the same loop is
+about 36 cycles against T = 8, so four slots would run at about nine cycles
+per event and five or more would be needed; a change of LANES therefore
+needs the slot count derived again. The bank_layouts run measures the rate
+of this order.
 
 3.3 Latency
 -----------
@@ -273,10 +279,12 @@ value reaches the partitions last.
 
 An event outside the rated case takes longer but is processed correctly.
 More directory words, more leaf words or an uneven spread over the banks cost
-cycles in proportion. When repeats across partitions push the reports past 16
-beats per event, the event runs below the rate. Removing up to 224 repeats in
-eight cycles (32 subscribers each reported by all eight partitions) would
-need 32 CAM lookups a cycle at the top, which is not provided. The README
+cycles in proportion. When repeats across partitions push the reports past
+32 partition beats per event (two a cycle for 16 cycles), the event runs
+below the rate. Removing up
+to 224 repeats in 16 cycles (32 subscribers each reported by all eight
+partitions) would need 16 CAM lookups a cycle at the top, which is not
+provided. The README
 lists this limit. Events with more than 32 distinct IDs are handled as
 section 2.6 states.
 

@@ -17,7 +17,7 @@ package matcher_pkg;
   localparam int BEAT_BITS       = 128;
   localparam int HALF_BITS       = 64;
   localparam int EVENT_HALVES    = EVENT_BITS / HALF_BITS;    // 6
-  localparam int SLOTS           = 6;
+  localparam int SLOTS           = 4;
   localparam int SLOT_BITS       = 3;
   localparam int SUB_ID_BITS     = 12;
   localparam int TAG_BITS        = 8;

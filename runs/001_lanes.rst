@@ -79,3 +79,28 @@ match_partition_tb          0 failed      0 failed
 At LANES = 6 the scheduler needs 11 cycles for 32 words (three a cycle),
 not 10.67, because one leaf-stage cycle carries one event. LANES = 6 is not
 used.
+
+4 Slot count
+============
+
+The six slots of the specification were derived for LANES = 8. At LANES = 4
+the credit loop of the worst bank order (about 40 cycles) needs three slots
+at 16 cycles per event, so the partition was synthesized and simulated with
+four slots as well.
+
+==============================  ======  =========  =========  ===========
+LANES 4, from commit 085627d    Cells   Registers  Area um2   Worst slack
+==============================  ======  =========  =========  ===========
+six slots                       32,158  6,407      11,568.1   -37.6 ps
+four slots                      24,827  5,619      10,748.9   -162.7 ps
+==============================  ======  =========  =========  ===========
+
+The six-slot figure differs from the 27,035 of section 2 only by the
+changed bank pick, which moved synthesis to a faster and larger netlist.
+Synthesized counts therefore move by several thousand cells with the slack
+that synthesis reaches, and the count is judged again after the layout
+meets timing.
+
+With four slots the partition bench passed (19,251 checks, 0 failed) at
+16.00 cycles per event in the two S1 layouts and in the alternating layout
+of the worst bank order. The package sets four slots.
