@@ -32,6 +32,17 @@ module match_partition
   localparam int FILL_BITS   = $clog2(QUEUE_DEPTH) + 1;
 
   // ==========================================================================
+  // Reset port register
+  // ==========================================================================
+  // The reset is registered at the port so that its tree to the partition's
+  // flops starts inside the partition rather than at the top's register.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Event buffer
   // ==========================================================================
   logic                                   item_valid;
@@ -50,7 +61,7 @@ module match_partition
 
   event_buffer u_event_buffer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .partition_id    (partition_id),
     .bcast_valid     (bcast_valid),
     .bcast_ctrl      (bcast_ctrl),
@@ -100,7 +111,7 @@ module match_partition
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_descent (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .item_valid             (item_valid),
     .item_slot              (item_slot),
     .item_table             (item_table),
@@ -165,7 +176,7 @@ module match_partition
     .WINDOW (WINDOW)
   ) u_cluster_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .push_valid   (push_valid),
     .push_slot    (push_slot),
     .push_base    (push_base),
@@ -184,7 +195,7 @@ module match_partition
     .WINDOW (WINDOW)
   ) u_bank_scheduler (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .order_push        (order_push),
     .order_slot        (order_slot),
     .order_write       (order_write),
@@ -224,7 +235,7 @@ module match_partition
   // ==========================================================================
   table_writer u_table_writer (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .slot_data             (slot_data),
     .table_apply           (table_apply),
     .table_apply_directory (table_apply_directory),
@@ -245,7 +256,7 @@ module match_partition
   // ==========================================================================
   match_stage u_match_stage (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .leaf_valid     (leaf_valid),
     .leaf_data      (leaf_read_data),
     .leaf_slot      (leaf_slot),

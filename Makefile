@@ -1,0 +1,219 @@
+# ============================================================================
+# Makefile : matcher builds from RTL to the placed partition
+# ============================================================================
+#
+# Each stage leaves a file in build/, so make restarts from the stage whose
+# inputs changed. Tool commands come from tools/tools.mk.
+
+include tools/tools.mk
+include flow/partition/settings.mk
+include flow/matcher/matcher.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR              = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR              = $(PLATFORM_DIR)/lef
+
+BUILD                = build
+PARTITION            = $(BUILD)/match_partition
+TOP                  = $(BUILD)/matcher
+FLOW                 = flow/partition
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+PARTITION_RTL = \
+  rtl/matcher_pkg.sv \
+  rtl/sync_cell.sv \
+  rtl/directory_ram.sv \
+  rtl/leaf_ram.sv \
+  rtl/event_buffer.sv \
+  rtl/table_writer.sv \
+  rtl/descent.sv \
+  rtl/cluster_queue.sv \
+  rtl/bank_scheduler.sv \
+  rtl/predicate_lane.sv \
+  rtl/dedup_cam.sv \
+  rtl/result_packer.sv \
+  rtl/match_stage.sv \
+  rtl/match_partition.sv
+
+TOP_RTL = \
+  rtl/matcher_pkg.sv \
+  rtl/sync_cell.sv \
+  rtl/reset_sync.sv \
+  rtl/clock_mux.sv \
+  rtl/clock_reset.sv \
+  rtl/ahb_slave.sv \
+  rtl/table_loader.sv \
+  rtl/event_ingress.sv \
+  rtl/broadcast_pipe.sv \
+  rtl/merge_node.sv \
+  rtl/match_dedup.sv \
+  rtl/match_partition.sv \
+  rtl/matcher.sv
+
+PARTITION_SDC  = constraints/match_partition.sdc
+TOP_SDC        = constraints/matcher.sdc
+MACRO_MODELS   = $(foreach macro,$(PARTITION_MACROS),rtl/ram/$(macro).sv)
+MACRO_LIBS     = $(foreach macro,$(PARTITION_MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS     = $(foreach macro,$(PARTITION_MACROS),$(LEF_DIR)/$(macro).lef)
+
+# ----------------------------------------------------------------------------
+# Stage environments
+# ----------------------------------------------------------------------------
+PARTITION_SYNTH_ENV = \
+  SIGNOFF_MODE=func \
+  SYNTH_TOP=match_partition \
+  SYNTH_RTL="$(PARTITION_RTL)" \
+  SYNTH_SDC=$(PARTITION_SDC) \
+  SYNTH_RESET=rst_n \
+  SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+  SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
+  SYNTH_THREADS=$(THREADS)
+
+PARTITION_ENV = \
+  $(foreach name,$(PARTITION_SETTINGS),$(name)="$($(name))") \
+  FLOW_DIR=$(FLOW) \
+  BUILD_DIR=$(PARTITION) \
+  PARTITION_SDC=$(PARTITION_SDC)
+
+PARTITION_FLOW = $(FLOW)/setup.tcl $(FLOW)/settings.mk $(PARTITION_SDC) tools/tools.mk
+
+# Partition views for the top, once they exist
+VIEWS          = $(PARTITION)/views
+VIEW_STAGE    ?= 3_place
+PARTITION_VIEW = $(wildcard $(VIEWS)/match_partition_SS.lib)
+
+.PHONY: lint-partition synth synth-units floorplan place picture-partition views check-partition \
+        equiv-partition ci-partition synth-top synth-top-units clean-partition
+
+synth:             $(PARTITION)/1_synth.v
+floorplan:         $(PARTITION)/2_floorplan.odb
+place:             $(PARTITION)/3_place.odb
+picture-partition: $(PARTITION)/reports/3_place.png
+views:             $(VIEWS)/match_partition.lef $(VIEWS)/match_partition_SS.lib $(VIEWS)/match_partition_TT.lib \
+                   $(VIEWS)/match_partition_FF.lib
+synth-top:         $(TOP)/1_synth.v
+
+ci-partition: synth floorplan place check-partition equiv-partition
+
+# ----------------------------------------------------------------------------
+# Partition: lint and synthesis
+# ----------------------------------------------------------------------------
+lint-partition:
+	$(SYNTH_LINT) --top match_partition $(MACRO_MODELS) $(PARTITION_RTL)
+
+$(PARTITION)/1_synth.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(PARTITION)/logs $(PARTITION)/reports
+	$(PARTITION_SYNTH_ENV) SYNTH_OUT=$(PARTITION)/synth \
+	$(SYNTHESIZE) > $(PARTITION)/logs/1_synth.log 2>&1
+	cp $(PARTITION)/synth/1_synth.v $@
+	cp $(PARTITION)/synth/synth_*.rpt $(PARTITION)/reports/
+
+# Cells by unit, from a build that keeps every module (reports only)
+synth-units: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
+	mkdir -p $(PARTITION)/logs $(PARTITION)/reports
+	$(PARTITION_SYNTH_ENV) SYNTH_OUT=$(PARTITION)/synth_units SYNTH_KEEP_HIERARCHY=1 \
+	$(SYNTHESIZE) > $(PARTITION)/logs/synth_units.log 2>&1
+	cp $(PARTITION)/synth_units/synth_units.rpt $(PARTITION)/reports/synth_units_kept.rpt
+
+# ----------------------------------------------------------------------------
+# Partition: floorplan, grid and placement
+# ----------------------------------------------------------------------------
+$(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/grid.tcl \
+                              $(FLOW)/scan.tcl $(PARTITION_FLOW)
+	$(PARTITION_ENV) NETLIST=$(PARTITION)/1_synth.v SIGNOFF_MODE=func \
+	$(PNR) $(FLOW)/floorplan.tcl > $(PARTITION)/logs/2_floorplan.log 2>&1
+
+$(PARTITION)/3_place.odb: $(PARTITION)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)/scan.tcl $(PARTITION_FLOW)
+	mkdir -p $(PARTITION)/reports
+	$(PARTITION_ENV) SIGNOFF_MODE=func \
+	$(PNR) $(FLOW)/place.tcl > $(PARTITION)/logs/3_place.log 2>&1
+	cat $(PARTITION)/reports/3_place_summary.rpt
+
+# Picture of the placed partition
+$(PARTITION)/reports/3_place.png: $(PARTITION)/3_place.odb $(FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PARTITION_ENV) \
+	PICTURE_DEF=$(PARTITION)/3_place.def PICTURE_PNG=$(realpath $(PARTITION))/reports/3_place.png \
+	$(OPENROAD) $(FLOW)/picture.tcl > $(PARTITION)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Partition: views for the top
+# ----------------------------------------------------------------------------
+# One session per corner, from the constraints without port drivers
+$(VIEWS)/match_partition.lef: $(PARTITION)/$(VIEW_STAGE).odb $(FLOW)/views.tcl $(PARTITION_FLOW)
+	mkdir -p $(VIEWS)
+	$(PARTITION_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=SS PARTITION_VIEWS=1 SIGNOFF_MODE=func WRITE_LEF=1 \
+	$(PNR) $(FLOW)/views.tcl > $(PARTITION)/logs/views_lef.log 2>&1
+
+$(VIEWS)/match_partition_%.lib: $(PARTITION)/$(VIEW_STAGE).odb $(FLOW)/views.tcl $(PARTITION_FLOW)
+	mkdir -p $(VIEWS)
+	$(PARTITION_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$* PARTITION_VIEWS=1 SIGNOFF_MODE=func WRITE_LEF=0 \
+	$(PNR) $(FLOW)/views.tcl > $(PARTITION)/logs/views_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Partition: checks
+# ----------------------------------------------------------------------------
+# Constraints in every mode, macros and supplies on the placed database
+check-partition: $(PARTITION)/3_place.odb $(FLOW)/check.tcl
+	for mode in func shift capture; do \
+	  $(PARTITION_ENV) SIGNOFF_MODE=$$mode CHECK_STAGE=3_place \
+	  $(PNR) $(FLOW)/check.tcl > $(PARTITION)/logs/check_$$mode.log 2>&1; \
+	  status=$$?; \
+	  grep '^CHECK' $(PARTITION)/logs/check_$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# The placed netlist against the RTL, with scan_en held low. The proof runs
+# in the resolved build folder, with its inputs one level down.
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SIMPLE SEQ,\
+               $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) $(MACRO_LIBS)
+comma     := ,
+space     := $(subst x,,x x)
+
+equiv-partition: $(PARTITION)/3_place.odb $(EQUIV_JOB)
+	set -e; \
+	folder=$$(realpath $(PARTITION)); \
+	rm -rf $$folder/equiv; \
+	mkdir -p $$folder/equiv/in; \
+	$(call EQUIV_REFERENCE,$$folder/equiv/in/reference.v,match_partition,$(MACRO_LIBS)) \
+	  $(PARTITION_RTL) > $(PARTITION)/logs/equiv_reference.log 2>&1; \
+	cp $(PARTITION)/3_place_equiv.v $$folder/equiv/in/netlist.v; \
+	cp -r $(PARTITION)/synth/hints $$folder/equiv/in/hints; \
+	sed -e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]|" $(EQUIV_JOB) \
+	  > $$folder/equiv/job.yaml; \
+	cd $$folder/equiv; \
+	status=0; \
+	$(EQUIV) job.yaml > $$folder/logs/equiv.log 2>&1 || status=$$?; \
+	tail -1 $$folder/logs/equiv.log; \
+	exit $$status
+
+clean-partition:
+	rm -rf $(PARTITION)
+
+# ----------------------------------------------------------------------------
+# Top: synthesis with the partition as a black box
+# ----------------------------------------------------------------------------
+# The partition comes in by its slow view once that exists.
+TOP_SYNTH_ENV = \
+  SIGNOFF_MODE=func \
+  SYNTH_TOP=matcher \
+  SYNTH_RTL="$(TOP_RTL)" \
+  SYNTH_SDC=$(TOP_SDC) \
+  SYNTH_RESET="core_rst_n fabric_rst_n" \
+  SYNTH_BLACKBOX=match_partition \
+  SYNTH_ASYNC_CLEAR=1 \
+  SYNTH_MACRO_LIBS="$(PARTITION_VIEW)" \
+  SYNTH_THREADS=$(THREADS)
+
+$(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(PARTITION_VIEW)
+	mkdir -p $(TOP)/logs
+	$(TOP_SYNTH_ENV) SYNTH_OUT=$(TOP)/synth \
+	$(SYNTHESIZE) > $(TOP)/logs/1_synth.log 2>&1
+	cp $(TOP)/synth/1_synth.v $@
+
+# Cells by unit of the top, as for the partition
+synth-top-units: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	mkdir -p $(TOP)/logs
+	$(TOP_SYNTH_ENV) SYNTH_OUT=$(TOP)/synth_units SYNTH_KEEP_HIERARCHY=1 \
+	$(SYNTHESIZE) > $(TOP)/logs/synth_units.log 2>&1

@@ -1,0 +1,19 @@
+# ============================================================================
+# picture.tcl : image of a partition stage from its DEF
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(PARTITION_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, SRAMs and pins, without the power grid and rails that hide them
+save_image -width 1000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

@@ -1,0 +1,52 @@
+# ============================================================================
+# settings.mk : partition floorplan, grid and placement settings
+# ============================================================================
+
+PARTITION_MACROS      = fakeram7_64x256 fakeram_256x128
+DIRECTORY_MACRO       = fakeram7_64x256
+LEAF_MACRO            = fakeram_256x128
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core in um, on the 0.27 um row and 0.054 um site grids, and the margin
+# to the die edge. The core is 3 um narrower than tall, so that 4 um
+# channels between the columns give the top its 2:1 outline.
+PARTITION_CORE_WIDTH  = 146.556
+PARTITION_CORE_HEIGHT = 149.58
+PARTITION_NARROWING   = 3.0
+PARTITION_CORE_MARGIN = 2.16
+# Channel between the two banks of a facing pair
+LEAF_CHANNEL          = 20.0
+MACRO_HALO            = 2.0
+TAP_CELL              = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE          = 25
+PIN_HOR_LAYER         = M4
+PIN_VER_LAYER         = M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+GRID_PITCH            = 5.4
+GRID_M5_WIDTH         = 0.12
+GRID_M6_WIDTH         = 0.288
+GRID_M6_OFFSET        = 0.513
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+TARGET_UTILIZATION    = 0.53
+PLACE_DENSITY         = 0.45
+# Flops only where a scan twin exists, as in synthesis
+DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDFL*
+SIGNAL_LAYERS         = M2-M6
+CLOCK_LAYERS          = M4-M6
+SCAN_CHAINS           = 4
+
+# Passed to every partition stage as its environment
+PARTITION_SETTINGS = \
+  PARTITION_MACROS DIRECTORY_MACRO LEAF_MACRO \
+  PARTITION_CORE_WIDTH PARTITION_CORE_HEIGHT PARTITION_NARROWING PARTITION_CORE_MARGIN LEAF_CHANNEL MACRO_HALO \
+  TAP_CELL TAP_DISTANCE PIN_HOR_LAYER PIN_VER_LAYER \
+  GRID_PITCH GRID_M5_WIDTH GRID_M6_WIDTH GRID_M6_OFFSET \
+  TARGET_UTILIZATION PLACE_DENSITY DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS

@@ -1,0 +1,87 @@
+# ============================================================================
+# matcher.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/matcher.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/matcher/1_synth.v"
+def   = "build/matcher/6_final.def"
+gds   = "build/matcher/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/matcher.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/matcher.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/matcher.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/ram/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/ram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "match_partition"
+lef  = "build/match_partition/views/match_partition.lef"
+gds  = "build/match_partition/6_final.gds"
+lib  = { slow = "build/match_partition/views/match_partition_SS.lib", typical = "build/match_partition/views/match_partition_TT.lib", fast = "build/match_partition/views/match_partition_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Port drivers, loads and test-mode budgets
+# ----------------------------------------------------------------------------
+# a fifth of the 5 ns test period on every port in shift and capture
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name    = "event_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = "match_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name    = "h*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name    = "scan_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name   = "*"
+driver = "BUFx4_ASAP7_75t_R"
