@@ -134,6 +134,7 @@ $(PARTITION)/3_place.odb: $(PARTITION)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)
 # Picture of the placed partition
 $(PARTITION)/reports/3_place.png: $(PARTITION)/3_place.odb $(FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PARTITION_ENV) \
+	PICTURE_LEFS="$(MACRO_LEFS)" \
 	PICTURE_DEF=$(PARTITION)/3_place.def PICTURE_PNG=$(realpath $(PARTITION))/reports/3_place.png \
 	$(OPENROAD) $(FLOW)/picture.tcl > $(PARTITION)/logs/picture.log 2>&1
 
@@ -217,3 +218,27 @@ synth-top-units: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(TOP)/logs
 	$(TOP_SYNTH_ENV) SYNTH_OUT=$(TOP)/synth_units SYNTH_KEEP_HIERARCHY=1 \
 	$(SYNTHESIZE) > $(TOP)/logs/synth_units.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Function checks of both levels, the partition's flow through placement with
+# its equivalence proof, the top placed on the partition's views, the
+# floorplan check (and its failing case), and the early sign-off of both
+# placed levels.
+SIGNOFF_OUT       = $(BUILD)/signoff
+FUNCTION_CHECKS  ?= lock,design,bench,mutants
+
+.PHONY: ci function-top function-partition early-partition
+
+ci: function-top function-partition ci-partition early-partition \
+    place-top check-floorplan check-floorplan-bad early-top
+
+function-top:
+	signoff run signoff/matcher.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_matcher
+
+function-partition:
+	signoff run signoff/match_partition.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_partition
+
+early-partition: $(PARTITION)/3_place.odb
+	signoff run signoff/match_partition.toml --early $(PARTITION)/3_place.def

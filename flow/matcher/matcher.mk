@@ -45,11 +45,12 @@ MATCHER_ENV = \
   MATCHER_RESULTS=$(MATCHER_BUILD) \
   MATCHER_REPORTS=$(MATCHER_BUILD)/reports
 
-.PHONY: floorplan-top grid-top place-top congestion-top check-floorplan check-floorplan-bad early-top
+.PHONY: floorplan-top grid-top place-top picture-top congestion-top check-floorplan check-floorplan-bad early-top
 
 floorplan-top: $(MATCHER_BUILD)/2_floorplan.odb
 grid-top:      $(MATCHER_BUILD)/2_power.odb
 place-top:     $(MATCHER_BUILD)/3_place.odb
+picture-top:   $(MATCHER_BUILD)/reports/3_place.png
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -66,6 +67,13 @@ $(MATCHER_BUILD)/2_power.odb: $(MATCHER_BUILD)/2_floorplan.odb $(MATCHER_FLOW)/p
 $(MATCHER_BUILD)/3_place.odb: $(MATCHER_BUILD)/2_power.odb $(MATCHER_FLOW)/place.tcl $(MATCHER_SCRIPTS)
 	$(MATCHER_ENV) $(PNR) $(MATCHER_FLOW)/place.tcl > $(MATCHER_BUILD)/logs/3_place.log 2>&1
 	cat $(MATCHER_BUILD)/reports/3_place_summary.rpt
+
+# Picture of the placed top
+$(MATCHER_BUILD)/reports/3_place.png: $(MATCHER_BUILD)/3_place.odb flow/partition/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+	PICTURE_LEFS="$(PARTITION_LEF_VIEW)" \
+	PICTURE_DEF=$(MATCHER_BUILD)/3_place.def PICTURE_PNG=$(realpath $(MATCHER_BUILD))/reports/3_place.png \
+	$(OPENROAD) flow/partition/picture.tcl > $(MATCHER_BUILD)/logs/picture.log 2>&1
 
 # A trial global route of the placed top, for congestion along the spine
 congestion-top: $(MATCHER_BUILD)/3_place.odb $(MATCHER_FLOW)/congestion.tcl

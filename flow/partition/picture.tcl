@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : image of a partition stage from its DEF
+# picture.tcl : image of a placed or routed stage from its DEF
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -7,8 +7,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro $::env(PARTITION_MACROS) {
-  read_lef $platform/lef/$macro.lef
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
