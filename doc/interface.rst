@@ -173,12 +173,18 @@ Attribute a is event bits 24a+23 to 24a.
 
 A malformed event is dropped whole and counted in the MALFORMED register:
 
-* a beat with ``event_last`` high at position 1 or 2 (short event) ends it;
+* ``event_last`` high on the first or second beat (short event) ends it;
 * a third beat with ``event_last`` low (long event) starts a drop that lasts
   up to and including the next beat with ``event_last`` high.
 
 A dropped event produces no output and takes no tag. The next beat after
 the dropped one starts a new event.
+
+The feed completes every event that it starts: the matcher has no time-out
+for an event whose beats stop, and table writes, which go only between
+events, wait while an event is partly received. After a core reset, the
+first beat accepted starts a new event, so the remaining beats of an event
+cut short by the reset form a malformed event and are dropped.
 
 ``event_ready`` is low while the core domain is in reset, until every
 partition has returned its credits after reset, while a beat waits to be
