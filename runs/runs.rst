@@ -1,0 +1,30 @@
+.. ===========================================================================
+.. runs.rst : table of the matcher's runs
+.. ===========================================================================
+
+==================================
+Subscription matcher: runs
+==================================
+
+1 Table of runs
+===============
+
+Each row below is one run of a level's flow. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) in functional mode, with 5% OCV, 10% on the SRAMs and 30
+ps of setup uncertainty, and ideal clocks before the clock tree. Hold before
+the clock tree is shown for information only. Overflow is from a trial global
+route with a quarter of each layer held back. Cells are standard cells with
+taps after placement; area is the die area.
+
+===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
+Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area um2    Cells   Record
+                                ps     ps     ps        tracks
+===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
+001  match_partition  synth     -304   .      .         .          .      .           27,035  lanes (LANES 4, six slots)
+001  match_partition  synth     -163   .      .         .          .      .           24,827  lanes (LANES 4, four slots)
+002  match_partition  place     +31.9  0.0    .         .          .      23,219.8    30,095  partition placement
+003  matcher          place     +71.9  0.0    -34.9     689        .      204,415     32,073  top placement
+===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
+
+A dot marks a figure that the stage does not give. DRC counts start with
+detailed routing.
