@@ -107,5 +107,6 @@ check-floorplan-bad: $(MATCHER_BUILD)/3_place.odb
 	grep -q '^CHECK FAIL top:channels' $(MATCHER_BUILD)/logs/check_floorplan_bad.log
 
 # Constraints and taps of the placed top, as CI runs them
-early-top: $(MATCHER_BUILD)/3_place.odb
+early-top: $(MATCHER_BUILD)/3_place.odb build/match_partition/views/match_partition_TT.lib \
+           build/match_partition/views/match_partition_FF.lib
 	signoff run signoff/matcher.toml --early $(MATCHER_BUILD)/3_place.def
