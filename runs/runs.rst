@@ -26,5 +26,8 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 003  matcher          place     +71.9  0.0    -34.9     689        .      204,415     32,073  top placement
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
+Run 004 (mutants, no layout) caught 19 of 30 mutants over all modules and
+18 of 20 in control logic.
+
 A dot marks a figure that the stage does not give. DRC counts start with
 detailed routing.

@@ -34,6 +34,7 @@ Targets of the specification against measured results are listed below.
 | Core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | partition +31.9 ps, top +71.9 ps setup WNS at placement, ideal clocks | runs 002, 003 |
 | Throughput, rated case | one event per 64/LANES cycles | 16.0 cycles per event at LANES = 4 (lanes x cycles = 64) | bench `workload` |
 | First match latency | at most 24 cycles | 24 cycles | bench `latency` |
+| Mutants | 85% of 30, 70% of 20 in control | 63% (19 of 30), 90% (18 of 20): pending | run 004 |
 | S1 bank layouts | 64/LANES cycles per event | 16.0, 16.0, 16.0 | bench `bank_layouts` |
 | Partition size | about 25,000 cells (limit 50,000) | 24,827 synthesized, 30,095 placed with taps | runs 001, 002 |
 | Top size | about 17,000 cells (limit 34,000) | 23,319 synthesized, 32,073 placed | run 003 |
@@ -61,6 +62,8 @@ Open:
 - the project's own scripts for flat timing, insertion and skew, shift IR,
   the shift simulation and the four-state simulation;
 - coverage and RTL freeze;
+- mutants: 19 of 30 caught against a bar of 26, listed in
+  `signoff/pending` with the survivors in `runs/004_mutants.rst`;
 - events whose repeats across partitions exceed 32 partition beats run
   below the rated rate (specification, section 3.4);
 - the bench seldom draws attribute values on a range's edge: a model whose
