@@ -25,3 +25,8 @@ name           = "clk"
 modes          = ["shift", "capture"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the specification's 53% utilization, near-square
+[[goal]]
+figure = "die_area_um2"
+max    = 23650

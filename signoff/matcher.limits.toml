@@ -65,3 +65,9 @@ max    = 64.0
 [[goal]]
 figure = "bench_max_first_match_cycles"
 max    = 24
+
+# 2:1 outline around two rows of four partitions at 53%, with
+# channels and the spine no wider than 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 210500
