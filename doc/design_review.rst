@@ -158,6 +158,13 @@ R5    In the worst bank order within the rated  minor     The slot count is deri
                                                           needs three slots at 16 cycles per
                                                           event; four are built, with room for a
                                                           table write among events.
+
+R6    On the routed netlists the flops shift    minor     The check moved from test_modes to the  Shift simulation of the
+      while scan_en is high, so the bench's               shift simulation on the final           top (stopped clocks),
+      test_modes run cannot issue its table               netlists. Each test clock in turn is    failing when two tap
+      writes there, and the per-group clock               stopped for 32 cycles, and its group's  muxes' test clocks are
+      selection of the tap muxes went                     chains must hold every bit while all    swapped
+      unchecked on the final netlists.                    other chains shift on.
 ====  ========================================  ========  ======================================  ==========================
 
 All findings have a fix. The layout findings were checked on the routed

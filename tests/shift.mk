@@ -17,12 +17,14 @@ SHIFT_TOP_NETLIST        ?= $(firstword $(wildcard build/matcher/6_final.v build
 SHIFT_ACCESS             ?= ports
 # Chain and flop that the failing cases break
 SHIFT_BREAK              ?= 2 700
+# Partitions of two groups whose tap muxes get each other's test clock
+SHIFT_SWAP               ?= 2 4
 
 SHIFT_MODELS   = $(SHIFT_OUT)/cells/cells.v
 SHIFT_SRAMS    = rtl/ram/fakeram7_64x256.sv rtl/ram/fakeram_256x128.sv
 SHIFT_CHECKER  = tests/shift/chain_checker.sv
 
-.PHONY: shift-partition shift-top shift-bad xprop xprop-partition xprop-top xprop-bad
+.PHONY: shift-partition shift-top shift-bad shift-groups-bad xprop xprop-partition xprop-top xprop-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -73,7 +75,7 @@ shift-top: $(SHIFT_MODELS) $(SHIFT_TOP_NETLIST) $(SHIFT_PARTITION_NETLIST)
 # enable tied low. The trace finds only the first, so the second shows the
 # simulation failing on a chain that is whole. Each must fail on the broken
 # chain and on no other.
-shift-bad: $(SHIFT_MODELS) shift-partition
+shift-bad: $(SHIFT_MODELS) shift-partition shift-groups-bad
 	set -e; \
 	for fault in link enable; do \
 	  mkdir -p $(SHIFT_OUT)/bad_$$fault; \
@@ -88,6 +90,31 @@ shift-bad: $(SHIFT_MODELS) shift-partition
 	  grep -q "^SHIFT chain $(firstword $(SHIFT_BREAK)):.*FAIL" $(SHIFT_OUT)/bad_$$fault/partition/shift.log; \
 	  test $$(grep -c '^SHIFT chain .*PASS' $(SHIFT_OUT)/bad_$$fault/partition/shift.log) -eq 3; \
 	done
+
+# The top with the test clocks of two partitions' tap muxes swapped. The
+# stops of both groups must fail and name both partitions, one as not held
+# and the other as not shifted, and the other two stops must pass.
+SHIFT_GROUPS_BAD = $(SHIFT_OUT)/bad_groups
+
+shift-groups-bad: $(SHIFT_MODELS) $(SHIFT_TOP_NETLIST) $(SHIFT_PARTITION_NETLIST)
+	mkdir -p $(SHIFT_GROUPS_BAD)
+	tclsh tests/cases/shift_groups_bad.tcl $(SHIFT_MODELS) $(SHIFT_TOP_NETLIST) matcher $(SHIFT_SWAP) \
+	  $(SHIFT_GROUPS_BAD)/matcher.v
+	status=0; \
+	$(MAKE) -f tests/shift.mk --no-print-directory SHIFT_MODELS=$(SHIFT_MODELS) SHIFT_ACCESS=ports \
+	  SHIFT_TOP_NETLIST=$(SHIFT_GROUPS_BAD)/matcher.v SHIFT_OUT=$(SHIFT_GROUPS_BAD) \
+	  shift-top > $(SHIFT_GROUPS_BAD)/run.log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "the stopped-clock check passed swapped test clocks"; exit 1; }
+	set -e; \
+	log=$(SHIFT_GROUPS_BAD)/top_ports/shift.log; \
+	grep 'SHIFT stop\|SHIFT PASS\|SHIFT FAIL' $$log; \
+	for partition in $(SHIFT_SWAP); do \
+	  listed="\([a-z]* [0-9]* ([a-z0-9 ]*), \)*partition $$partition ("; \
+	  grep -q "SHIFT stop .*not held $$listed.*FAIL" $$log; \
+	  grep -q "SHIFT stop .*not shifted $$listed.*FAIL" $$log; \
+	done; \
+	test $$(grep -c 'SHIFT stop .*FAIL' $$log) -eq 2; \
+	test $$(grep -c 'SHIFT stop .*PASS' $$log) -eq 2
 
 # ----------------------------------------------------------------------------
 # Four-state reset runs

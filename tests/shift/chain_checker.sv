@@ -3,16 +3,20 @@
 // ============================================================================
 
 module chain_checker #(
-  parameter int CHAIN     = 0,
-  parameter int STITCHED  = 0,
-  parameter bit INVERTING = 1'b0,
-  parameter int SHIFTS    = 4096
+  parameter int         CHAIN     = 0,
+  parameter int         STITCHED  = 0,
+  parameter bit         INVERTING = 1'b0,
+  parameter int         SHIFTS    = 4096,
+  parameter logic [1:0] GROUP     = 2'd0,
+  parameter bit         STOPS     = 1'b0
 ) (
-  input  logic clock,
-  output logic scan_in,
-  input  logic scan_out,
-  output logic finished,
-  output logic passed
+  input  logic       clock,
+  input  int         stopped,
+  output logic       scan_in,
+  input  logic       scan_out,
+  output logic       finished,
+  output logic       passed,
+  output logic [3:0] stop_passed
 );
 
   // A lag is accepted only if it leaves this many outputs to compare
@@ -23,21 +27,29 @@ module chain_checker #(
   // is caught even where its length comes out right.
   localparam realtime WINDOW = 1.0;
 
-  logic    applied  [SHIFTS];
-  logic    observed [SHIFTS+1];
-  realtime last_edge = -1.0;
-  int      strays    = 0;
+  logic    applied  [$];
+  logic    observed [$];
+  realtime last_edge    = -1.0;
+  bit      measuring    = 1'b1;
+  int      strays       = 0;
+  int      stop_changes = 0;
 
   // ------------------------------------------------------------------------
   // Output timing
   // ------------------------------------------------------------------------
+  // While the chain's own group is stopped, or being unloaded after the
+  // stop, any output change off its clock edge means that it moved.
   always @(posedge clock) begin
     last_edge = $realtime;
   end
 
   always @(scan_out) begin
-    if (last_edge >= 0.0 && !finished && $realtime - last_edge > WINDOW) begin
-      strays++;
+    if (last_edge >= 0.0 && $realtime - last_edge > WINDOW) begin
+      if (measuring) begin
+        strays++;
+      end else if (stopped == int'(GROUP)) begin
+        stop_changes++;
+      end
     end
   end
 
@@ -47,25 +59,32 @@ module chain_checker #(
     logic        flip;
     int          first_known;
     int          mismatch;
+    int          compared [4];
+    int          misses   [4];
+    int          first_miss [4];
+    bit          started;
+    string       detail;
 
-    finished = 1'b0;
-    passed   = 1'b0;
-    pattern  = 32'h1d87_2b41 ^ (32'(CHAIN) * 32'h9e37_79b9);
+    finished    = 1'b0;
+    passed      = 1'b0;
+    stop_passed = '0;
+    pattern     = 32'h1d87_2b41 ^ (32'(CHAIN) * 32'h9e37_79b9);
 
     // ------------------------------------------------------------------------
     // Shift
     // ------------------------------------------------------------------------
     // applied[e] is captured by the chain's first flop at rising edge e+1,
     // and observed[e] is the output after e rising edges.
-    observed[0] = scan_out;
+    observed.push_back(scan_out);
     for (int shift = 0; shift < SHIFTS; shift++) begin
-      applied[shift] = pattern[0];
-      scan_in        = pattern[0];
-      pattern        = {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]};
+      applied.push_back(pattern[0]);
+      scan_in = pattern[0];
+      pattern = {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]};
       @(posedge clock);
       @(negedge clock);
-      observed[shift+1] = scan_out;
+      observed.push_back(scan_out);
     end
+    measuring = 1'b0;
 
     // ------------------------------------------------------------------------
     // Lag search
@@ -120,6 +139,53 @@ module chain_checker #(
                first_known < 0 ? "output unknown to the end" : $sformatf("output known from shift %0d", first_known),
                mismatch < 0 ? "no stitched length to compare" : $sformatf("first miss at shift %0d", mismatch));
     end
+
+    // ------------------------------------------------------------------------
+    // Stopped clocks
+    // ------------------------------------------------------------------------
+    // The pattern goes on while the testbench stops one group's clock at a
+    // time, and every output is compared with the input STITCHED edges of
+    // this chain's own clock before. A chain that holds through its stop
+    // and shifts through the others' repeats the input exactly, and the
+    // unload after each stop brings out every bit that it held.
+    if (STOPS) begin
+      compared   = '{default: 0};
+      misses     = '{default: 0};
+      first_miss = '{default: -1};
+      started    = 1'b0;
+      while (!(started && stopped < 0)) begin
+        applied.push_back(pattern[0]);
+        scan_in = pattern[0];
+        pattern = {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]};
+        @(posedge clock);
+        @(negedge clock);
+        observed.push_back(scan_out);
+        if (stopped >= 0 && stopped < 4 && STITCHED > 0) begin
+          started = 1'b1;
+          compared[stopped]++;
+          if (scan_out !== (applied[observed.size() - 1 - STITCHED] ^ INVERTING)) begin
+            if (misses[stopped] == 0) begin
+              first_miss[stopped] = observed.size() - 1;
+            end
+            misses[stopped]++;
+          end
+        end
+      end
+
+      detail = "";
+      for (int group = 0; group < 4; group++) begin
+        stop_passed[group] = STITCHED > 0 && compared[group] >= STITCHED && misses[group] == 0 &&
+                             (group != GROUP || stop_changes == 0);
+        detail = {detail, $sformatf(", test_clk_%0d %s %0d of %0d missed", group,
+                                    group == GROUP ? "held" : "shifted", misses[group], compared[group])};
+        if (misses[group] > 0) begin
+          detail = {detail, $sformatf(" from shift %0d", first_miss[group])};
+        end
+      end
+      $display("SHIFT chain %0d stops: group %0d%s, %0d output changes off its clock edge in the stop of test_clk_%0d: %s",
+               CHAIN, GROUP, detail, stop_changes, GROUP, &stop_passed ? "PASS" : "FAIL");
+    end
+
     finished = 1'b1;
   end
 

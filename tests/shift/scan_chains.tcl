@@ -250,6 +250,8 @@ puts $report ""
 puts $report "scan flops in the design:      $scan_flops"
 puts $report "flops without scan:            $plain_flops"
 puts $report "scan flops on traced chains:   $on_chains (of $expected_on_chains in the $scope)"
+puts $report "longest chain:                 $longest"
+puts $report "shift cycles per pattern:      $longest"
 close $report
 close $order
 
@@ -258,7 +260,8 @@ close $order
 # ----------------------------------------------------------------------------
 # A chain that could not be traced still gets a checker, with a stitched
 # length of 0, so that the simulation shows what its output does.
-puts $bench "localparam int SHIFTS = [expr {$longest > 0 ? $longest + 256 : 4096}];"
+puts $bench "localparam int LONGEST = $longest;"
+puts $bench "localparam int SHIFTS  = [expr {$longest > 0 ? $longest + 256 : 4096}];"
 puts $bench ""
 foreach entry $checkers {
   lassign $entry chain stitched inverting drive_name observe_name
@@ -270,12 +273,15 @@ foreach entry $checkers {
     set observe "$observe_name"
     puts $bench "initial force $drive_name = probe_in\[$chain\];"
   }
-  puts $bench "chain_checker #(.CHAIN($chain), .STITCHED($stitched), .INVERTING(1'b$inverting), .SHIFTS(SHIFTS)) u_chain_$chain ("
-  puts $bench "  .clock    (test_clock\[CHAIN_GROUP\[$chain\]\]),"
-  puts $bench "  .scan_in  ($drive),"
-  puts $bench "  .scan_out ($observe ),"
-  puts $bench "  .finished (finished\[$chain\]),"
-  puts $bench "  .passed   (passed\[$chain\])"
+  puts $bench "chain_checker #(.CHAIN($chain), .STITCHED($stitched), .INVERTING(1'b$inverting), .SHIFTS(SHIFTS),"
+  puts $bench "                .GROUP(CHAIN_GROUP\[$chain\]), .STOPS(STOP_CYCLES > 0)) u_chain_$chain ("
+  puts $bench "  .clock       (test_clock\[CHAIN_GROUP\[$chain\]\]),"
+  puts $bench "  .stopped     (stopped),"
+  puts $bench "  .scan_in     ($drive),"
+  puts $bench "  .scan_out    ($observe ),"
+  puts $bench "  .finished    (finished\[$chain\]),"
+  puts $bench "  .passed      (passed\[$chain\]),"
+  puts $bench "  .stop_passed (stop_passed\[$chain\])"
   puts $bench ");"
   puts $bench ""
 }

@@ -6,8 +6,9 @@
 
 module shift_partition_tb;
 
-  localparam int         CHAINS = 4;
-  localparam realtime    PERIOD = 5.0;
+  localparam int         CHAINS      = 4;
+  localparam realtime    PERIOD      = 5.0;
+  localparam int         STOP_CYCLES = 0;
   localparam logic [1:0] CHAIN_GROUP [CHAINS] = '{default: 2'd0};
 
   logic [3:0]        test_clock;
@@ -17,6 +18,8 @@ module shift_partition_tb;
   wire  [CHAINS-1:0] scan_out;
   wire  [CHAINS-1:0] finished;
   wire  [CHAINS-1:0] passed;
+  wire  [3:0]        stop_passed [CHAINS];
+  int                stopped = -1;
 
   match_partition dut (
     .clk          (test_clock[0]),
