@@ -185,6 +185,8 @@ $(VIEWS)/match_partition.lef: $(PARTITION)/$(VIEW_STAGE).odb $(FLOW)/views.tcl s
 	$(PARTITION_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=SS PARTITION_VIEWS=1 SIGNOFF_MODE=func WRITE_LEF=1 \
 	$(PNR) $(FLOW)/views.tcl > $(PARTITION)/logs/views_lef.log 2>&1
 	python3 scripts/lef_pin_notch.py --clearance M4=0.072 --clearance M5=0.072 \
+	  --def $(PARTITION)/$(VIEW_STAGE).def --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	  --cut-layer V4 --cut-reach 0.1 \
 	  $(VIEWS)/match_partition_abstract.lef $@
 
 $(VIEWS)/match_partition_%.lib: $(PARTITION)/$(VIEW_STAGE).odb $(FLOW)/views.tcl $(PARTITION_FLOW)
