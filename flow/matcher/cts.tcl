@@ -134,15 +134,24 @@ proc move_pins {pins net} {
 # Buffered straight wires
 # ----------------------------------------------------------------------------
 # Buffers stand at equal steps from the start, the first one on the start
-# point, so the net out of the last one ends at the far point.
-proc buffered_wire {prefix master source x0 y0 x1 y1 spacing} {
+# point, so the net out of the last one ends at the far point. A count
+# given overrides the one from the spacing, and a first master the one of
+# the first stage.
+proc stage_count {length spacing} {
+  expr {max(1, int(ceil($length / $spacing - 1e-6)))}
+}
+
+proc buffered_wire {prefix master source x0 y0 x1 y1 spacing {count 0} {first ""}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count  [expr {max(1, int(ceil($length / $spacing - 1e-6)))}]
+  if {$count == 0} {
+    set count [stage_count $length $spacing]
+  }
   set net    $source
   for {set step 0} {$step < $count} {incr step} {
     set share [expr {double($step) / $count}]
     set index [llength [lsearch -all -glob [lmap cell $::clock_cells { $cell getName }] ${prefix}_*]]
-    set net [new_buffer ${prefix}_$index $master $net \
+    set cell [expr {$step == 0 && $first ne "" ? $first : $master}]
+    set net [new_buffer ${prefix}_$index $cell $net \
       [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     lappend ::trunk_nets($prefix) $net
   }
@@ -189,26 +198,17 @@ foreach pin $fabric_flops {
 }
 
 # ----------------------------------------------------------------------------
-# Clock pins
-# ----------------------------------------------------------------------------
-# Each clock pin that reaches the root muxes directly gets a buffer beside
-# it, so that the outside sees one known load; the test trunks of the other
-# test clocks start with a buffer of their own.
-foreach port {core_clk fabric_clk test_clk_0} {
-  set port_net [[$block findBTerm $port] getNet]
-  set loads [lsearch -all -inline -not [$port_net getITerms] NULL]
-  set box [[$block findBTerm $port] getBBox]
-  set buffered [new_buffer ${port}_buffer $::env(TOP_PIN_BUFFER) $port_net 0.3 [microns [$box yMin]]]
-  move_pins $loads $buffered
-}
-
-# ----------------------------------------------------------------------------
 # Functional trunk
 # ----------------------------------------------------------------------------
 # North along the west strip to the spine, then a balanced tree along the
 # spine: the middle of the four taps, the middle of each pair, the taps.
-# Every tap lies the same length of wire and the same number of buffers
-# from the root mux, so the western taps match the eastern ones.
+# Every tap lies the same length of wire and the same number of stages
+# from the root mux, so the western taps match the eastern ones. With
+# inverters as repeaters (about half a buffer's delay a stage in SLVT),
+# the inverters from the root to a tap must be even in number; the first
+# stage is a buffer, so the west leg takes one more where the sum is even.
+# Each leg out of a fork starts with a smaller inverter, since two inputs
+# at the end of one segment slowed the fork's net by some 10 ps.
 set trunk_master  $::env(TOP_TRUNK_BUFFER)
 set trunk_spacing $::env(TOP_TRUNK_SPACING)
 set trunk_x       $::env(TOP_TRUNK_X)
@@ -216,15 +216,33 @@ set trunk_y       [expr {$spine_centre + $row_height / 2}]
 lassign [$core_mux getLocation] root_x root_y
 set root_y [microns $root_y]
 
-set west   [buffered_wire trunk_core $trunk_master $core_net $trunk_x $root_y $trunk_x $trunk_y $trunk_spacing]
-set middle [expr {($tap_x(0) + $tap_x(3)) / 2}]
-set centre [buffered_wire trunk_core $trunk_master $west $trunk_x $trunk_y $middle $trunk_y $trunk_spacing]
+set middle  [expr {($tap_x(0) + $tap_x(3)) / 2}]
+set pair_01 [expr {($tap_x(0) + $tap_x(1)) / 2}]
+set leg_west   [stage_count [expr {abs($trunk_y - $root_y)}] $trunk_spacing]
+set leg_centre [stage_count [expr {abs($middle - $trunk_x)}] $trunk_spacing]
+set leg_pair   [stage_count [expr {abs($middle - $pair_01)}] $trunk_spacing]
+set leg_tap    [stage_count [expr {abs($pair_01 - $tap_x(0))}] $trunk_spacing]
+set trunk_stages [expr {$leg_west + $leg_centre + $leg_pair + $leg_tap}]
+if {[string match INV* $trunk_master] && $trunk_stages % 2 == 0} {
+  incr leg_west
+  incr trunk_stages
+}
+puts "trunk: $trunk_stages stages to each tap, the first $::env(TOP_TRUNK_FIRST) and the rest $trunk_master (west $leg_west, centre $leg_centre, pair $leg_pair, tap $leg_tap)"
+
+# The first stage is a buffer, whose small input keeps the root mux fast
+set first_step [expr {abs($trunk_y - $root_y) / $leg_west}]
+set first  [new_buffer trunk_core_first $::env(TOP_TRUNK_FIRST) $core_net $trunk_x $root_y]
+lappend trunk_nets(trunk_core) $first
+set west   [buffered_wire trunk_core $trunk_master $first $trunk_x [expr {$root_y + $first_step}] \
+  $trunk_x $trunk_y $trunk_spacing [expr {$leg_west - 1}]]
+set centre [buffered_wire trunk_core $trunk_master $west $trunk_x $trunk_y $middle $trunk_y $trunk_spacing $leg_centre]
 foreach {first second} {0 1 2 3} {
   set pair_x [expr {($tap_x($first) + $tap_x($second)) / 2}]
-  set pair [buffered_wire trunk_core $trunk_master $centre $middle $trunk_y $pair_x $trunk_y $trunk_spacing]
+  set pair [buffered_wire trunk_core $trunk_master $centre $middle $trunk_y $pair_x $trunk_y $trunk_spacing \
+    $leg_pair $::env(TOP_TRUNK_FORK)]
   foreach column [list $first $second] {
     set tap_net($column) [buffered_wire trunk_core $trunk_master $pair $pair_x $trunk_y \
-      $tap_x($column) $trunk_y $trunk_spacing]
+      $tap_x($column) $trunk_y $trunk_spacing $leg_tap $::env(TOP_TRUNK_FORK)]
   }
 }
 
@@ -235,6 +253,22 @@ foreach inst [concat [lmap index {0 1 2 3 4 5 6 7} { set mux($index) }] $fabric_
 for {set index 0} {$index < 8} {incr index} {
   set column [expr {$index / 2}]
   move_pins [list [$mux($index) findITerm B2] [$mux($index) findITerm C2]] $tap_net($column)
+}
+
+# Tap buffers between each mux and its partition's clock pin. The mux
+# alone drove the pin at about 65 ps of slew, which slowed the mux itself
+# and the first stage of the partition's tree.
+for {set index 0} {$index < 8} {incr index} {
+  set clock_pin [$partition($index) findITerm clk]
+  set mux_net   [[$mux($index) findITerm Y] getNet]
+  lassign [$mux($index) getLocation] mux_x mux_y
+  set tap_buffer [odb::dbInst_create $block [$db findMaster $::env(TOP_TAP_BUFFER)] tap_buffer_$index]
+  set tap_output [odb::dbNet_create $block tap_buffer_${index}_out]
+  [$tap_buffer findITerm A] connect $mux_net
+  [$tap_buffer findITerm Y] connect $tap_output
+  move_pins [list $clock_pin] $tap_output
+  place_clock_cell $tap_buffer [expr {[microns $mux_x] + 1.0}] [microns $mux_y]
+  lappend clock_cells $tap_buffer
 }
 
 # Mux selects: one net from the gate of test_mode and scan_en runs 460 um
@@ -330,6 +364,16 @@ for {set index 0} {$index < 8} {incr index} {
 # along the spine, each on its own row.
 set thin_master  $::env(TOP_THIN_BUFFER)
 set thin_spacing $::env(TOP_THIN_SPACING)
+
+# With inverters, each leg of a thin trunk has an even count, so that every
+# tap along it sees the clock in phase
+proc thin_count {length} {
+  set count [stage_count $length $::thin_spacing]
+  if {[string match INV* $::thin_master] && $count % 2} {
+    incr count
+  }
+  return $count
+}
 for {set group 1} {$group < 4} {incr group} {
   set port_net [[$block findBTerm test_clk_$group] getNet]
   set members {}
@@ -347,11 +391,14 @@ for {set group 1} {$group < 4} {incr group} {
   set x [lindex $::env(TOP_THIN_X) $group]
   set y [expr {$spine_centre + (2 * $group + 2.5) * $row_height}]
   set box [[$block findBTerm test_clk_$group] getBBox]
-  set net [buffered_wire trunk_test$group $thin_master $port_net $x [microns [$box yMin]] $x $y $thin_spacing]
+  set bottom [microns [$box yMin]]
+  set net [buffered_wire trunk_test$group $thin_master $port_net $x $bottom $x $y $thin_spacing \
+    [thin_count [expr {abs($y - $bottom)}]]]
   set from $x
   foreach index $members {
     set column [expr {$index / 2}]
-    set net [buffered_wire trunk_test$group $thin_master $net $from $y $tap_x($column) $y $thin_spacing]
+    set net [buffered_wire trunk_test$group $thin_master $net $from $y $tap_x($column) $y $thin_spacing \
+      [thin_count [expr {abs($tap_x($column) - $from)}]]]
     move_pins [list [$mux($index) findITerm A2] [$mux($index) findITerm C1]] $net
     set from $tap_x($column)
   }
@@ -360,8 +407,9 @@ for {set group 1} {$group < 4} {incr group} {
 # ----------------------------------------------------------------------------
 # Trunk rules
 # ----------------------------------------------------------------------------
-# Double spacing on the functional trunk, on M6 and M7; the test trunks
-# take the same layers. The kit's width tables have no double width (M6 and
+# Double spacing on the functional trunk and the test trunks, on M6 and M7.
+# On the default rule the test trunks came in some 15 ps behind the
+# functional one at the far column, with no pad left to take out. The kit's width tables have no double width (M6 and
 # M7 go from 0.032 to 0.16 um), and the router writes a width that the table
 # lacks as a taper without its spacing. The next width in the table, 0.16 um,
 # jogged around the grid's via stacks in the spine, and the sign-off
@@ -372,7 +420,7 @@ if {$::env(TOP_TRUNK_WIDTH) ne ""} {
 } else {
   create_ndr -name trunk_rule -spacing *2
 }
-foreach net $trunk_nets(trunk_core) {
+foreach net [concat $trunk_nets(trunk_core) $trunk_nets(trunk_test1) $trunk_nets(trunk_test2) $trunk_nets(trunk_test3)] {
   assign_ndr -ndr trunk_rule -net [$net getName]
 }
 set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [lmap net $trunk_nets(trunk_core) { $net getName }]
@@ -404,8 +452,10 @@ estimate_parasitics -placement
 # Balancing
 # ----------------------------------------------------------------------------
 # The top's flops aim at the partitions' own flops: the mean arrival at the
-# eight clock pins plus the insertion that the partition's view gives
-# (its max_clock_tree_path). Each register branch takes or loses delay
+# eight clock pins plus a share of the way from the earliest to the latest
+# clock tree path that the partition's view gives. The share sits low in
+# that window, so that the fabric branch's lag still ends inside it. Each
+# register branch takes or loses delay
 # buffers at the head of its chain until its mean arrival meets that aim.
 # The fabric branch is nearly all buffers, where the core's path to the
 # taps is mostly wide wire, so the fabric tree runs faster than the core's
@@ -429,7 +479,7 @@ proc partition_pin_arrivals {} {
   lmap index {0 1 2 3 4 5 6 7} { arrival [get_pins [$::partition($index) getName]/clk] }
 }
 
-set partition_insertion [partition_insertion]
+set partition_insertion [partition_insertion $::env(TOP_BRANCH_SHARE)]
 set view_has_tree [expr {$partition_insertion > 0.0}]
 if {!$view_has_tree} {
   puts "WARNING: the partition's view has no clock tree; the top aims at the planned insertion"

@@ -69,7 +69,7 @@ proc tree_path {text start kind slew} {
   expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
-proc partition_insertion {} {
+proc partition_insertion {{share 0.5}} {
   set lib [string map [list _$::corner.lib _SS.lib] $::env(PARTITION_LIB)]
   set channel [open $lib]
   set text [read $channel]
@@ -79,7 +79,8 @@ proc partition_insertion {} {
     return 0.0
   }
   set slew $::env(TOP_PIN_SLEW)
-  expr {([tree_path $text $start min $slew] + [tree_path $text $start max $slew]) / 2}
+  set earliest [tree_path $text $start min $slew]
+  expr {$earliest + $share * ([tree_path $text $start max $slew] - $earliest)}
 }
 
 # ----------------------------------------------------------------------------

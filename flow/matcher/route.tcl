@@ -62,8 +62,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set ::test_pads 100
 set muxes {}
 for {set index 0} {$index < 8} {incr index} {
-  set clock_pin [[$block findInst "g_partition\\\[$index\\\].u_partition"] findITerm clk]
-  foreach iterm [[$clock_pin getNet] getITerms] {
+  set tap_buffer [$block findInst tap_buffer_$index]
+  foreach iterm [[[$tap_buffer findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend muxes [$iterm getInst]
     }

@@ -20,9 +20,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # the partitions whose test clock comes on its own trunk. Setup in these
 # modes has nanoseconds in hand; the functional setup is repaired again on
 # the global routes.
-# The margin is wider than the functional one: the partitions of group 0
-# share no clock path with the top in these modes, and routing took some
-# 20 ps of hold from their boundary paths at FF.
+# The margin is wider than the functional one, because the partitions of
+# group 0 share no clock path with the top in these modes. What routing
+# takes beyond it is mended by the ECO stage on the routed design: a margin
+# of 40 ps here had put some 7,000 buffers on scan links that met hold.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(TOP_TEST_HOLD_MARGIN)
 detailed_placement
