@@ -1,16 +1,26 @@
 # ============================================================================
-# shift_ir.tcl : static drop of one shift group, by level
+# shift_ir.tcl : static drop of one level, shift and workload
 # ============================================================================
 #
-# IR_LEVEL is landing, partition or top. landing reads the top's grid and
-# writes where its M7 straps cross each partition; partition and top then
-# measure the drop. CHECK_EDIT may name a script that is sourced after the
-# design is read, to break the grid on purpose.
+# IR_LEVEL is landing, partition or top, and IR_CASE is shift or workload.
+# landing reads the top's grid and writes where its M7 straps cross each
+# partition; partition and top then measure the drop against the level's
+# budget and leave each instance's voltage for the sum of the levels.
+# CHECK_EDIT may name a script that is sourced after the design is read,
+# to break the grid on purpose.
 
 set level   $::env(IR_LEVEL)
 set results $::env(IR_RESULTS)
-set label   shift_ir:$level
+set case    shift
+if {[info exists ::env(IR_CASE)]} {
+  set case $::env(IR_CASE)
+}
+set label   ir:$level
 set failed  0
+if {$case ni {shift workload}} {
+  puts "CHECK FAIL $label:case $case shift_or_workload"
+  exit 1
+}
 
 proc verdict {ok name figure limit} {
   puts [format "CHECK %s %s %s %s" [expr {$ok ? "PASS" : "FAIL"}] $::label:$name $figure $limit]
@@ -131,6 +141,9 @@ if {$level eq "landing"} {
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
+# The workload case takes its power from the sign-off run, but the solver
+# still needs the constraints: without them it ignored the instance powers
+# given to it and solved the same drop for every set of currents.
 read_spef [require $::env(IR_SPEF)]
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
@@ -151,84 +164,189 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
   source $::env(CHECK_EDIT)
 }
 
-# ----------------------------------------------------------------------------
-# Activity
-# ----------------------------------------------------------------------------
-# Shift mode at the typical corner. Half the flops toggle in each shift
-# cycle, and every other pin follows from them, since the inputs are held.
-# The SRAM outputs do not switch, because their enables are held off.
-set_power_activity -input -activity 0
-set flop_outputs {}
-foreach cell [all_registers -edge_triggered] {
-  set master [[sta::sta_to_db_inst $cell] getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    lappend flop_outputs $pin
+set scene [sta::cmd_scene]
+set cells {}
+foreach cell [get_cells *] {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] getName] ne "match_partition"} {
+    lappend cells $cell
   }
 }
-if {![llength $flop_outputs]} {
-  puts "CHECK FAIL $label:flops none flops"
-  exit 1
+
+# ----------------------------------------------------------------------------
+# Shift current
+# ----------------------------------------------------------------------------
+# Half the flops toggle in each shift cycle, and every other pin follows
+# from them, since the inputs are held. The SRAM outputs do not switch,
+# because their enables are held off, but their clock pins do.
+proc shift_currents {} {
+  set_power_activity -input -activity 0
+  set flop_outputs {}
+  foreach cell [all_registers -edge_triggered] {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      lappend flop_outputs $pin
+    }
+  }
+  if {![llength $flop_outputs]} {
+    puts "CHECK FAIL $::label:flops none flops"
+    exit 1
+  }
+
+  # The top's flops all shift on test_clk_0, with group 0
+  set shift_clock [expr {$::level eq "partition" ? "clk" : "test_clk_0"}]
+  set_power_activity -pins $flop_outputs -activity 0.5 -clock [get_clocks $shift_clock]
+
+  # A group's shift energy is drawn in the 1.25 ns before the next group's
+  # edge, so dynamic power is scaled by the period over that window.
+  # Leakage flows all the time.
+  set period [get_property [get_clocks $shift_clock] period]
+  set scale  [expr {$period / $::env(IR_WINDOW)}]
+
+  set instances {}
+  foreach cell $::cells {
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [sta::instance_power $cell $::scene] internal switching leakage
+    set window [expr {($internal + $switching) * $scale + $leakage}]
+    set timer  [expr {$internal + $switching + $leakage}]
+    set groups {}
+    if {$::level eq "top" && $internal + $switching > 0} {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        foreach clock [get_property $pin clocks] {
+          if {[regexp {^test_clk_(\d)$} [get_name $clock] -> group]} {
+            lappend groups $group
+          }
+        }
+      }
+      set groups [lsort -unique $groups]
+    }
+    # Logic without a clock of its own follows the top's flops
+    if {![llength $groups]} {
+      set groups 0
+    }
+    lappend instances [list $inst $groups $window $leakage $timer]
+  }
+
+  with_output_to_variable power_report { report_power }
+  puts $power_report
+  puts [format "shift window %.0f ps, switching scaled by %.1f" $::env(IR_WINDOW) $scale]
+  return $instances
 }
 
-# The top's flops all shift on test_clk_0, with group 0
-set shift_clock [expr {$level eq "partition" ? "clk" : "test_clk_0"}]
-set_power_activity -pins $flop_outputs -activity 0.5 -clock [get_clocks $shift_clock]
-
 # ----------------------------------------------------------------------------
-# Current of each instance in the window
+# Workload current
 # ----------------------------------------------------------------------------
-# A group's shift energy is drawn in the 1.25 ns before the next group's
-# edge, so dynamic power is scaled by the period over that window.
-# Leakage flows all the time.
-set period [get_property [get_clocks $shift_clock] period]
-set scale  [expr {$period / $::env(IR_WINDOW)}]
-set scene  [sta::cmd_scene]
+# Each instance draws IR_WORKLOAD_SCALE times its power in the sign-off
+# run of the sustained-rate workload. Every instance must be found in that
+# run, or the layout has changed since.
+proc workload_currents {} {
+  set stream [open [require $::env(IR_WORKLOAD_POWER)]]
+  set header [split [gets $stream] \t]
+  set name_column  [lsearch -exact $header instance]
+  set watts_column [lsearch -exact $header total_w]
+  if {$name_column < 0 || $watts_column < 0} {
+    close $stream
+    puts "CHECK FAIL $::label:workload_power unreadable_header instance,total_w"
+    exit 1
+  }
+  set watts [dict create]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    set value  [lindex $fields $watts_column]
+    if {![string is double -strict $value]} {
+      close $stream
+      puts "CHECK FAIL $::label:workload_power unparsed_line:[string range $line 0 60] numbers"
+      exit 1
+    }
+    dict set watts [lindex $fields $name_column] $value
+  }
+  close $stream
 
-# Instance, groups, window power and leakage
-set instances {}
-set group_total [dict create 0 0.0 1 0.0 2 0.0 3 0.0]
+  set scale $::env(IR_WORKLOAD_SCALE)
+  set instances {}
+  set missing {}
+  foreach cell $::cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [string map {\\ ""} [$inst getName]]
+    if {![dict exists $watts $name]} {
+      lappend missing $name
+      continue
+    }
+    set power [expr {$scale * [dict get $watts $name]}]
+    lassign [sta::instance_power $cell $::scene] internal switching leakage
+    set timer [expr {$internal + $switching + $leakage}]
+    lappend instances [list $inst {0 1 2 3} $power $power $timer]
+  }
+  verdict [expr {![llength $missing]}] workload_power \
+    [llength $missing]_instances_not_in_run[expr {[llength $missing] ? ":[lindex $missing 0]" : ""}] 0
+  if {[llength $missing]} {
+    exit 1
+  }
+  puts [format "workload power x%.2f from %s" $scale $::env(IR_WORKLOAD_POWER)]
+  return $instances
+}
+
+if {$case eq "shift"} {
+  set instances [shift_currents]
+} else {
+  set instances [workload_currents]
+}
+
+# Timer's power of the partitions, which the top counts whole
+set block_timer [dict create]
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] getName] eq "match_partition"} {
-    continue
-  }
-  lassign [sta::instance_power $cell $scene] internal switching leakage
-  set window [expr {($internal + $switching) * $scale + $leakage}]
-  set groups {}
-  if {$level eq "top" && $internal + $switching > 0} {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      foreach clock [get_property $pin clocks] {
-        if {[regexp {^test_clk_(\d)$} [get_name $clock] -> group]} {
-          lappend groups $group
-        }
-      }
-    }
-    set groups [lsort -unique $groups]
-  }
-  # Logic without a clock of its own follows the top's flops
-  if {![llength $groups]} {
-    set groups 0
-  }
-  lappend instances [list $inst $groups $window $leakage]
-  foreach group $groups {
-    dict set group_total $group [expr {[dict get $group_total $group] + $window}]
+    lassign [sta::instance_power $cell $scene] internal switching leakage
+    dict set block_timer $inst [expr {$internal + $switching + $leakage}]
   }
 }
 
-with_output_to_variable power_report { report_power }
-puts $power_report
-puts [format "power in the window (x%.1f on switching): %s mW by group" $scale \
-  [join [lmap {group watts} $group_total { format "%d:%.3f" $group [expr {$watts * 1e3}] }] " "]]
+# Totals by group, with the SRAMs apart
+set group_total [dict create 0 0.0 1 0.0 2 0.0 3 0.0]
+set macro_total 0.0
+set leakage_total 0.0
+foreach entry $instances {
+  lassign $entry inst groups window leakage
+  foreach group $groups {
+    dict set group_total $group [expr {[dict get $group_total $group] + $window}]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set macro_total [expr {$macro_total + $window}]
+  }
+  set leakage_total [expr {$leakage_total + $leakage}]
+}
+puts [format "%s power: %s mW by group, SRAMs %.3f mW" $case \
+  [join [lmap {group watts} $group_total { format "%d:%.3f" $group [expr {$watts * 1e3}] }] " "] \
+  [expr {$macro_total * 1e3}]]
 
-# The partition's own figure is what the top counts for each copy
+# The partition's own figures are what the top counts for each copy
 if {$level eq "partition"} {
-  set window_total  [tcl::mathop::+ {*}[lmap entry $instances { lindex $entry 2 }]]
-  set leakage_total [tcl::mathop::+ {*}[lmap entry $instances { lindex $entry 3 }]]
-  set output [open $results/partition_power.txt w]
-  puts $output [list $window_total $leakage_total]
+  set output [open $results/partition_power_$case.txt w]
+  if {$case eq "shift"} {
+    puts $output [list shift [dict get $group_total 0] idle $leakage_total]
+  } else {
+    puts $output [list workload [dict get $group_total 0]]
+  }
+  close $output
+}
+
+# Each instance's current of one set, for the drop maps
+proc write_currents {tag watts_of} {
+  set output [open $::results/${tag}_power.csv w]
+  puts $output "Instance,X location,Y location,Power"
+  foreach entry $::instances {
+    lassign $entry inst groups window leakage
+    set watts [{*}$watts_of $groups $window $leakage]
+    if {$watts <= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    puts $output [format "%s,%.3f,%.3f,%.4e" [$inst getName] \
+      [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $watts]
+  }
   close $output
 }
 
@@ -315,16 +433,29 @@ proc feed_net {net_name layer_name boxes} {
 # ----------------------------------------------------------------------------
 # Solve
 # ----------------------------------------------------------------------------
+# The solver adds the timer's own power of each instance to the power
+# given to it, so that power is taken off again here.
 proc set_currents {watts_of} {
+  set total 0.0
   foreach entry $::instances {
-    lassign $entry inst groups window leakage
-    psm::set_inst_power $inst $::scene [{*}$watts_of $groups $window $leakage]
+    lassign $entry inst groups window leakage timer
+    set watts [{*}$watts_of $groups $window $leakage]
+    psm::set_inst_power $inst $::scene [expr {$watts - $timer}]
+    set total [expr {$total + $watts}]
   }
+  return $total
 }
 
-# Worst drop of the net in volts, with the instance that sees it
+proc set_block_current {inst watts} {
+  psm::set_inst_power $inst $::scene [expr {$watts - [dict get $::block_timer $inst]}]
+}
+
+# Worst drop of the net in volts over the level's own cells and over the
+# partitions, each with the instance that sees it. The solver ties a
+# partition's pins to one node, so the partition's row is the top's drop
+# where it lands.
 proc solve {net_name tag} {
-  set file $::results/${tag}_$net_name.csv
+  set file $::results/[string map {: _} $tag]_$net_name.csv
   file delete $file
   utl::teeStringBegin
   set status [catch {analyze_power_grid -net $net_name -voltage_file $file} message]
@@ -351,7 +482,8 @@ proc solve {net_name tag} {
     puts "CHECK FAIL $::label:$tag:$net_name unreadable_voltage_file Instance,Voltage"
     exit 1
   }
-  set worst {0.0 none}
+  set cells     {0.0 none}
+  set landings  {0.0 none}
   set rows 0
   while {[gets $stream line] >= 0} {
     set fields  [split $line ,]
@@ -363,8 +495,13 @@ proc solve {net_name tag} {
     }
     incr rows
     set drop [expr {abs($voltage - $nominal)}]
-    if {$drop > [lindex $worst 0]} {
-      set worst [list $drop [string trim [lindex $fields $name_column]]]
+    set name [string trim [lindex $fields $name_column]]
+    if {[regexp {u_partition$} $name]} {
+      if {$drop > [lindex $landings 0]} {
+        set landings [list $drop $name]
+      }
+    } elseif {$drop > [lindex $cells 0]} {
+      set cells [list $drop $name]
     }
   }
   close $stream
@@ -372,15 +509,40 @@ proc solve {net_name tag} {
     puts "CHECK FAIL $::label:$tag:$net_name no_instances voltages"
     exit 1
   }
-  return $worst
+  return [concat $cells $landings]
 }
 
+proc percent {drop} {
+  return [expr {100.0 * $drop / $::env(IR_VDD)}]
+}
+
+# The partition's budget covers all its cells. At the top, the budget
+# covers the drop where each partition lands, and the top's own cells,
+# which no partition drop adds to, are held to their own limit.
 proc judge {tag} {
   foreach net_name {VDD VSS} {
-    lassign [solve $net_name $tag] drop where
-    set share [expr {100.0 * $drop / $::env(IR_VDD)}]
-    verdict [expr {$share <= $::env(IR_LIMIT)}] $tag:$net_name [format %.3f%% $share] <=$::env(IR_LIMIT)%
+    lassign [solve $net_name $tag] drop where landing_drop landing
+    set share [percent $drop]
+    if {$::level eq "partition"} {
+      verdict [expr {$share <= $::env(IR_LIMIT)}] $tag:$net_name [format %.3f%% $share] <=$::env(IR_LIMIT)%
+      puts [format "  %.2f mV at %s" [expr {$drop * 1e3}] $where]
+      continue
+    }
+    set landing_share [percent $landing_drop]
+    verdict [expr {$landing_share <= $::env(IR_LIMIT)}] $tag:$net_name:landing \
+      [format %.3f%% $landing_share] <=$::env(IR_LIMIT)%
+    puts [format "  %.2f mV at %s" [expr {$landing_drop * 1e3}] $landing]
+    verdict [expr {$share <= $::env(IR_CELL_LIMIT)}] $tag:$net_name:cells \
+      [format %.3f%% $share] <=$::env(IR_CELL_LIMIT)%
     puts [format "  %.2f mV at %s" [expr {$drop * 1e3}] $where]
+  }
+}
+
+# Solves that feed only the sum of the levels
+proc record {tag} {
+  foreach net_name {VDD VSS} {
+    lassign [solve $net_name $tag] drop where
+    puts [format "%s %s: %.3f%%, %.2f mV at %s" $tag $net_name [percent $drop] [expr {$drop * 1e3}] $where]
   }
 }
 
@@ -388,12 +550,36 @@ foreach net_name {VDD VSS} {
   set_pdnsim_net_voltage -net $net_name -voltage [dict get $supply $net_name]
 }
 
-if {$level eq "partition"} {
-  # Every instance of the partition shifts together
-  proc partition_watts {groups window leakage} {
-    return $window
+proc window_watts {groups window leakage} {
+  return $window
+}
+
+proc leakage_watts {groups window leakage} {
+  return $leakage
+}
+
+proc no_watts {groups window leakage} {
+  return 0.0
+}
+
+# With no current at all the grid must stay at its supply. A drop here
+# means the solver no longer adds the timer's power, and every figure
+# below would be short by that power.
+proc calibrate {} {
+  set_currents no_watts
+  dict for {inst timer} $::block_timer {
+    set_block_current $inst 0.0
   }
-  set_currents partition_watts
+  lassign [solve VDD calibration] drop where
+  verdict [expr {$drop < 1e-5}] calibration:VDD [format %.4fmV [expr {$drop * 1e3}]] <0.01mV
+  if {$drop >= 1e-5} {
+    exit 1
+  }
+  file delete $::results/calibration_VDD.csv
+}
+
+if {$level eq "partition"} {
+  write_currents $case window_watts
 
   # One run for each column, since the top's strap pitch meets each
   # column at its own phase. The north copy of a column lands alike.
@@ -426,17 +612,27 @@ if {$level eq "partition"} {
         }
       }
       if {![llength $boxes]} {
-        puts "CHECK FAIL $label:column_$column:$net_name no_landing sources"
+        puts "CHECK FAIL $label:$case:column_$column:$net_name no_landing sources"
         exit 1
       }
       feed_net $net_name M6 $boxes
       puts "column $column: $net_name fed at [llength $boxes] landings"
     }
-    judge column_$column
+    if {$column eq [lindex $::env(IR_COLUMNS) 0]} {
+      calibrate
+    }
+    set_currents window_watts
+    judge $case:column_$column
+
+    # Partitions of the other groups only leak while one group shifts
+    if {$case eq "shift"} {
+      set_currents leakage_watts
+      record idle:column_$column
+    }
   }
 } else {
   # Partitions of the group draw their shift current, the rest leak
-  lassign [exec cat [require $::env(IR_PARTITION_POWER)]] partition_window partition_leakage
+  set partition_power [exec cat [require $::env(IR_PARTITION_POWER)]]
   set partition_insts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "match_partition"} {
@@ -486,17 +682,28 @@ if {$level eq "partition"} {
     puts "$net_name fed at [llength $boxes] bump points on $layers"
   }
 
-  set shift_groups $::env(SHIFT_GROUPS)
-  for {set group 0} {$group < 4} {incr group} {
-    proc top_watts {groups window leakage} [format {
-      return [expr {%d in $groups ? $window : $leakage}]
-    } $group]
-    set_currents top_watts
+  calibrate
+  if {$case eq "workload"} {
+    set_currents window_watts
+    write_currents workload window_watts
     dict for {index inst} $partition_insts {
-      set watts [expr {[lindex $shift_groups $index] == $group ? $partition_window : $partition_leakage}]
-      psm::set_inst_power $inst $scene $watts
+      set_block_current $inst [dict get $partition_power workload]
     }
-    judge group_$group
+    judge workload
+  } else {
+    set shift_groups $::env(SHIFT_GROUPS)
+    for {set group 0} {$group < 4} {incr group} {
+      proc group_watts {groups window leakage} [format {
+        return [expr {%d in $groups ? $window : $leakage}]
+      } $group]
+      set_currents group_watts
+      write_currents shift_group_$group group_watts
+      dict for {index inst} $partition_insts {
+        set set_name [expr {[lindex $shift_groups $index] == $group ? "shift" : "idle"}]
+        set_block_current $inst [dict get $partition_power $set_name]
+      }
+      judge shift:group_$group
+    }
   }
 }
 

@@ -2,7 +2,7 @@
 # shift_ir_bad.tcl : partition with its east VDD straps cut from M6
 # ============================================================================
 #
-# Sourced by the shift drop check of the partition after the design is
+# Sourced by the partition's drop run in shift after the design is
 # read. The VDD vias between M5 and M6 over the east half are removed, so
 # that half reaches its M6 sources only along the rails.
 
