@@ -29,6 +29,13 @@ PNR            = laypnr -threads $(THREADS) -no_splash -exit
 # OpenROAD itself, which reads DEF only, for pictures
 OPENROAD       = openroad -no_splash -exit
 
+# Hand-off constraints, resolved and read back in OpenROAD from the
+# netlists, as the project's own timing checks read them
+HANDOFF_TIMER  = openroad -threads $(THREADS) -no_splash -exit
+
+# Palette reduction of a layout picture for the documents
+SHRINK_PICTURE = magick
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
