@@ -9,150 +9,248 @@ Subscription matcher: integration notes
 1 Block
 =======
 
-The matcher is delivered as a hard block in ASAP7, about 598 x 299 um (an
-estimate until the synthesized area fixes the outline). It routes signals on
-M1 to M7 and carries a power mesh on M8 and M9, fed from bumps over its
-whole outline. The die carries four matchers, one per feed port, each with
-its feed handler abutting the west edge and its output running east to the
-distributor. Its function, ports and registers are specified in
-*Subscription matcher: interface*, and its architecture and budgets in
-*Subscription matcher: specification*.
+The matcher is a hard block in ASAP7 that runs at 1.0 GHz. Its top level
+(``matcher``) holds eight copies of one hardened partition
+(``match_partition``) in two rows of four, with the top's own logic in the
+channels between them. The die carries four matchers, one per feed port.
+Each has its feed handler abutting the west edge and sends its matches east
+to the distributor. The function, ports and registers are specified in
+*Subscription matcher: interface*, and the architecture, floorplan and
+budgets in *Subscription matcher: specification*.
 
-2 Pins
+The block is not signed off. Section 12 lists what is still open.
+
+2 Outline and layers
+====================
+
+The outline and layers are given in the table below, read from the routed
+DEF of each level.
+
+=============================  ================================================
+Item                           Value
+=============================  ================================================
+Top outline                    648.000 x 324.000 um, origin at the southwest
+                               corner
+Partition outline              150.876 x 153.900 um
+Cells and rails                M1 and M2
+Signal routing                 Up to M7 at the top, up to M6 in a partition
+Power                          M8 and M9 mesh over the whole outline
+Obstructions in the abstract   M1 to M9 over the whole outline
+=============================  ================================================
+
+No chip-level wire may cross the block. The supply reaches it only through
+the bumps of section 4.
+
+The partitions are placed as the table below shows. Partition p = 2c + r
+stands in column c from the west, in the south row for r = 0 and in the
+north row for r = 1. The north row is mirrored about the x axis, so that
+the pin edge of every partition faces the spine at mid-height.
+
+=========  ======  =====  ===================  ===========
+Partition  Column  Row    Origin (um)          Orientation
+=========  ======  =====  ===================  ===========
+0, 1       0       S, N   11.232, 2.160 and    N, FS
+                          11.232, 167.940
+2, 3       1       S, N   169.344, same rows   N, FS
+4, 5       2       S, N   327.456, same rows   N, FS
+6, 7       3       S, N   485.568, same rows   N, FS
+=========  ======  =====  ===================  ===========
+
+The channels are 11.232 um on the west, 11.556 um on the east, 7.236 um
+between columns, 11.880 um for the spine and 2.160 um along the north and
+south edges.
+
+3 Pins
 ======
 
-The pins are placed by function, as the table below shows. Partition
-p = 2c + r stands in column c from the west, in the south row for r = 0 and
-in the north row for r = 1. Exact positions and layers are in the LEF.
+Every signal pin is a 0.084 x 0.024 um shape at the die edge, on M4 on the
+west and east edges and on M5 on the north and south edges. The pins are
+grouped as the table below shows. Exact positions are in the abstract.
 
-=====================================  ================  ===========================
-Pins                                   Edge              Note
-=====================================  ================  ===========================
-``core_clk``                           west              At the southwest corner
-``fabric_clk``                         west
-``core_rst_n``, ``fabric_rst_n``       west
-``event_*``                            west              Faces the feed handler
-``h*``                                 west              AHB-Lite slave
-``test_clk_0`` to ``test_clk_3``       west
-``test_mode``, ``scan_en``             west
-``scan_in``, ``scan_out`` 32 to 36     west              Chains of the top
-``scan_in``, ``scan_out`` 4p to 4p+3   south (even p),   Next to partition p
-                                       north (odd p)
-``match_*``                            east              Runs to the distributor
-=====================================  ================  ===========================
+=================================================  =====  =====  ======================  ==============================
+Pins                                               Edge   Layer  Span (um)               Note
+=================================================  =====  =====  ======================  ==============================
+``core_clk``                                       West   M4     y = 1.020               Southwest corner
+``fabric_clk``, ``test_clk_0`` to ``test_clk_3``   West   M4     y = 1.596 to 3.900      Beside ``core_clk``
+``core_rst_n``, ``fabric_rst_n``                   West   M4     y = 4.476, 5.052
+``test_mode``, ``scan_en``                         West   M4     y = 116.220, 116.796
+``scan_in``, ``scan_out`` 32 to 36                 West   M4     y = 117.372 to 122.556  Chains of the top
+``event_*``                                        West   M4     y = 124.284 to 199.164  Faces the feed handler
+``h*``                                             West   M4     y = 200.892 to 256.764  AHB-Lite slave
+``match_*``                                        East   M4     y = 143.004 to 180.444  Faces the distributor
+``scan_in``, ``scan_out`` 4p to 4p+3, even p       South  M5     x = 79.692 to 93.660    Beside partition p in
+                                                                 in column 0, and        column c
+                                                                 158.112 um further
+                                                                 east in each column
+``scan_in``, ``scan_out`` 4p to 4p+3, odd p        North  M5     As for even p           Beside partition p in
+                                                                                         column c
+``VDD``, ``VSS``                                   Face   M9     Whole height            1.6 um straps, 8 um apart
+                                                                                         per net, the nets 4 um apart
+=================================================  =====  =====  ======================  ==============================
 
-3 Clocks
-========
-
-The clock inputs are listed in the table below. The insertion delay inside
-the block is at most 595 ps from the pin to any flop, and the Liberty view
-gives the port timing with the block's clock tree included.
-
-================  =========  ==============================================
-Pin               Period     Source and entry
-================  =========  ==============================================
-``core_clk``      1.0 ns     Chip clock generator, entering at the southwest
-                             corner next to it
-``fabric_clk``    2.5 ns     AHB clock, asynchronous to ``core_clk``
-``test_clk_g``    5.0 ns     Test clock controller, one phase per shift group
-================  =========  ==============================================
-
-The block's timing allows 30 ps of setup and 8 ps of hold uncertainty on the
-core and test clocks, and 75 ps on the fabric clock. Jitter and the chip's
-clock skew at the pins must fit inside these figures.
-
-4 Resets
-========
-
-Both resets are asynchronous and active low, and are synchronized inside
-the block. Each must be held low for at least 20 ns with both clocks
-running, which is 20 core cycles and 8 fabric cycles. Either may be asserted
-alone at any time, with the outcome given in *Subscription matcher:
-interface*, section 8.
-
-A core reset clears the attribute indexes while the SRAMs keep their
-contents, so nothing matches until software writes the indexes again. At
-power-up the SRAM contents are undefined, and software must write each
-directory and leaf word that an index entry can reach before it writes that
-entry. After a core reset ``event_ready`` stays low until all partitions
-have returned their four credits. A core reset may also end the match stream
-inside an event, so the distributor must drop a partial event at that point.
-
-In test modes the reset synchronizers are bypassed and the reset pins drive
-the synchronous resets directly. The tester should then change them only
-while the test clocks are stopped, as for ``scan_en``.
-
-5 Test
-======
-
-5.1 Test clock controller
--------------------------
-
-The controller drives four phases of one 200 MHz clock, one per shift group,
-as the table below shows. In shift ``test_clk_g`` rises 1.25 g ns after
-``test_clk_0``. Capture uses only ``test_clk_0``, which reaches all flops
-through the core trunk, so ``test_clk_1`` to ``test_clk_3`` may be held low
-or keep running in capture.
-
-=====  ==============  ===========  ======================
-Group  Clock           Shift edge   Flops
-=====  ==============  ===========  ======================
-0      ``test_clk_0``  0 ns         Partitions 0 and 5, top
-1      ``test_clk_1``  1.25 ns      Partitions 2 and 7
-2      ``test_clk_2``  2.50 ns      Partitions 4 and 1
-3      ``test_clk_3``  3.75 ns      Partitions 6 and 3
-=====  ==============  ===========  ======================
-
-The modes are selected as the table below shows. ``test_mode`` stays
-constant through a test session.
-
-=======  =============  ===========
-Mode     ``test_mode``  ``scan_en``
-=======  =============  ===========
-func     0              0
-shift    1              1
-capture  1              0
-=======  =============  ===========
-
-``scan_en`` may change only while all four test clocks are low, because the
-partition clock muxes switch between the core trunk and the group clocks
-when it changes. With a 50% duty cycle and a quarter-period stagger,
-``test_clk_0`` or ``test_clk_2`` is high at any instant, so the controller
-must stop all four clocks low around each change of ``scan_en``. It should
-then wait at least one test clock period (5 ns) before the next rising edge,
-because ``scan_en`` reaches the flops through a buffer tree and sign-off
-holds it constant in each mode rather than timing it as a path.
-
-5.2 Scan chains
----------------
-
-The block has 37 chains. Partition p has chains 4p to 4p+3, the top's core
-flops chains 32 to 35 and its fabric flops chain 36. Each chain lies in one
-shift group and is timed to that group's clock at its ``scan_in`` and
-``scan_out`` bits. The stitched order of each chain, with its inversions, is
-read from the final netlist. The SRAM chip enables are held off in test
-modes, so scan does not test the SRAMs, and the block has no memory test.
-
-6 Power
+4 Power
 =======
 
+4.1 Bump array
+--------------
+
 The block is fed from one bump array on a 50 um pitch over its whole
-outline, with VDD and VSS alternating and each bump landing on the M9 straps
-under its pad. On the estimated outline that is 12 x 6 = 72 bumps, 36 per
-rail, and all must be connected. The block's static IR budget is 3% of
-the supply per rail from the bumps to the cells, at 1.25 times the power of
-the sustained-rate workload and in shift. The package and anything above the
-bumps must be budgeted outside it.
+outline: 13 columns and 6 rows, 78 bumps, centred on the outline. The
+first bump stands at x = 24 um, y = 37 um, and bump (column i, row j) at
+x = 24 + 50i um, y = 37 + 50j um. It carries VDD where i + j is even and
+VSS where it is odd, 39 bumps per rail. Each 16 um pad lands on the M9
+straps of its own net under it. Every bump must be connected, because the
+drop figures below were solved with a source at each of them. Drop in the
+package and above the bumps is not part of the block's budget.
 
-The SRAMs are taken as 2.0 mW per leaf bank and 1.5 mW per directory at a
-read every cycle, 76 mW for the 40 SRAMs. This and any power figure that
-includes it are estimates, because the SRAM models are abstract.
+4.2 Supply, power and drop
+--------------------------
 
-7 Boundary timing
-=================
+The block's cells are timed at the corners of section 10. Static drop is
+given in percent of the typical supply of 0.7 V. The requirement allows
+3% per rail at 1.25 times the power of the sustained-rate workload and in
+shift, shared between the two levels as *Subscription matcher:
+specification*, section 7 derives. The limits below are those that each
+run applied.
 
-The block's port budgets are given in the table below. Each is the part of
-the clock period that the logic outside the block may use, counted from the
+The measured figures are collected in the table below, which is replaced
+at each release. Every row names the run that gave it. Figures that
+include SRAM power are estimates, because the SRAM models are abstract.
+
+=========================================  ======  ===============================  ====================
+Figure                                     Limit   Result                           Run
+=========================================  ======  ===============================  ====================
+Power of one partition, workload                   21.6 mW, of which 14.2 mW in     ``p_full5``
+                                                   the SRAMs (estimate)
+Power of the top's own cells, workload             8.8 mW                           ``t_full3``
+Drop in a partition, workload              0.48%   0.27% (1.90 mV)                  ``p_full5``
+Drop at the top, workload                  1.92%   1.03% (7.19 mV)                  ``t_full3``
+Drop in a partition, shift                 0.6%    0.53 to 0.67%, above the limit   ``make shift-ir``
+                                                   at six of eight column landings
+Drop at the top, shift, group 0            2.4%    2.58% (VDD) and 2.54% (VSS),     ``make shift-ir``
+                                                   above the limit
+Drop at the top, shift, groups 1 to 3      2.4%    1.29 to 1.78%                    ``make shift-ir``
+=========================================  ======  ===============================  ====================
+
+The sign-off runs ``p_full5`` and ``t_full3`` are whole runs of the
+sign-off command on the final layouts, and their results stand in
+``build/signoff``. The top's workload run counts the top's own cells only.
+The shift figures come from the project's drop check on the same layouts,
+with its results in ``build/checks/final/shift_ir``.
+
+5 Clocks
+========
+
+5.1 Clock pins
+--------------
+
+The clock inputs are listed in the table below. The core clock enters at
+the southwest corner, next to the chip's clock generator, and the test
+clocks beside it.
+
+===================================  =========  ==============================================
+Pin                                  Period     Source
+===================================  =========  ==============================================
+``core_clk``                         1.0 ns     Chip clock generator
+``fabric_clk``                       2.5 ns     AHB clock, asynchronous to ``core_clk``
+``test_clk_0``                       5.0 ns     Test clock controller, shift group 0 and
+                                                capture
+``test_clk_1`` to ``test_clk_3``     5.0 ns     Test clock controller, shift groups 1 to 3
+===================================  =========  ==============================================
+
+The block's timing allows 30 ps of setup and 8 ps of hold uncertainty on
+the core and test clocks, and 75 ps on the fabric clock. Jitter and the
+chip's skew at the clock pins must fit inside these figures.
+
+5.2 Insertion delay and skew
+----------------------------
+
+The requirement is an insertion delay of at most 595 ps from ``core_clk``
+to every flop and a skew of at most 100 ps, at SS. The Liberty view of the
+top includes the block's clock tree in its port timing. The measured
+figures are given in the table below (run ``make clock-check``, results in
+``build/checks/final/clock_check``, on the final layouts with their
+extracted wires).
+
+===========================================  ==================  ==================
+Figure                                       SS                  FF
+===========================================  ==================  ==================
+Insertion delay to every flop, flat          511.7 to 594.3 ps   357.3 to 418.2 ps
+Skew over every flop, flat                   82.6 ps             60.9 ps
+``core_clk`` to the partition ``clk`` pins   396.8 to 408.1 ps   283.4 to 294.4 ps
+Partition ``clk`` pin to its flops           186.8 to 220.6 ps   113.2 to 135.6 ps
+Skew inside a partition                      33.8 ps             22.4 ps
+===========================================  ==================  ==================
+
+On these layouts the insertion delay meets its limit with 0.7 ps to
+spare, and any growth of the top's clock trunk breaks it.
+
+6 Test clock controller
+=======================
+
+The modes, the shift groups and the scan chains are specified in
+*Subscription matcher: interface*, section 9. The controller must meet the
+rules of the table below, which the block's test-mode timing assumes.
+
+=================================  ========================================================
+Item                               Rule
+=================================  ========================================================
+Test clocks                        Four clocks of 5.0 ns period and 50% duty cycle
+Shift                              ``test_clk_g`` rises 1.25 g ns after ``test_clk_0``
+                                   (0, 1.25, 2.50 and 3.75 ns)
+Capture                            Every flop runs on ``test_clk_0``. ``test_clk_1`` to
+                                   ``test_clk_3`` are held low.
+Functional mode                    All four test clocks are held low
+``core_clk``, ``fabric_clk``       Held low in shift and capture
+Change of ``scan_en``              All four test clocks stopped low, and at least 5 ns
+                                   from the change to the next rising edge
+``test_mode``                      Constant through a test session
+Tester inputs                      Change 1.0 to 2.0 ns after the rising edge of the clock
+                                   that times them
+Tester outputs                     Strobed 1.0 ns before the next rising edge
+=================================  ========================================================
+
+The staggered clocks are never all low together, so the controller must
+stop them for each change of ``scan_en``. The stop is needed because the
+partition clock muxes switch between the trunk and the group clocks when
+``scan_en`` changes, and because ``scan_en`` is held constant in each
+mode rather than timed as a path. A chain's ``scan_in`` and ``scan_out``
+are timed by its group's clock in shift and by ``test_clk_0`` in capture.
+Every other input and output, the resets included, is timed by
+``test_clk_0`` in both test modes.
+
+The block has 37 chains, whose stitched order with its inversions is read
+from the final netlist. The SRAM chip enables are held off in the test
+modes, so scan does not test the SRAMs, and the block has no memory test.
+
+7 Resets
+========
+
+Both resets are asynchronous, active low and synchronized inside the
+block. Each must be held low for at least 20 ns with both clocks running,
+which is 20 core cycles and 8 fabric cycles, and may be asserted alone at
+any time. The effect of each reset alone is given in *Subscription
+matcher: interface*, section 8, and the reasons for the length in
+*Subscription matcher: specification*, section 4.4.
+
+At power-up both resets are held low together for at least 20 ns with
+both clocks running, and may then be released in either order. The SRAM
+contents are undefined at power-up and are kept through resets, so
+software must write every directory and leaf word that an index entry can
+reach before it writes that entry. After a core reset ``event_ready``
+stays low until every partition has returned its credits, and the match
+stream may end inside an event, so the distributor must drop a partial
+event at that point.
+
+In the test modes the synchronizers are bypassed and the reset pins act
+directly. A test mode is left through both resets in the order given in
+*Subscription matcher: interface*, section 9.2.
+
+8 Port timing
+=============
+
+The port budgets are given in the table below. Each is the part of the
+clock period that the logic outside the block may use, counted from the
 mean clock arrival at the block's port registers, with a minimum of 0 ps.
 
 =============  ==============  ======  ======  =====================================
@@ -163,7 +261,14 @@ Ports          Clock           Input   Output  Outside the block
 ``h*``         ``fabric_clk``  1.1 ns  1.1 ns  AHB-Lite bus
 =============  ==============  ======  ======  =====================================
 
-8 Pins to tie or drive
+The block was timed with every input driven by a BUFx4 cell and with
+output loads of 4 fF on ``event_ready``, 8 fF on the match outputs, 6 fF
+on the AHB outputs and 4 fF on ``scan_out``. In functional mode both
+resets are bounded to one period of their own clock, and the scan ports to
+one test period. In the test modes every port is timed to the tester
+window of section 6.
+
+9 Pins to tie or drive
 ======================
 
 The pins in the table below need care at integration.
@@ -185,40 +290,125 @@ Pin                                            Requirement
                                                the events once the partitions' slots fill.
 =============================================  ==================================================
 
-9 Hand-off views
-================
+10 Hand-off views
+=================
 
-The views delivered for chip integration are listed in the table below. The
-project's Makefile builds them from a clean checkout, out of the final
-routed database of each level.
+10.1 Files
+----------
 
-================  ==============================================================
-View              Content
-================  ==============================================================
-GDS               The top with the eight partitions merged in
-LEF               Abstract with signal pins, power pins and obstructions
-Liberty           Timing views at SS and FF, with the block's clock tree
-Netlist           Final Verilog netlist of the top and the partition, with scan
-SPEF              Extracted parasitics of each level, per corner
-SDC               Constraints for func, shift and capture
-================  ==============================================================
+``make handoff`` brings the layouts and views of both levels up to date
+and gathers them in ``build/handoff``, one folder a level. The files of
+each level are listed in the table below, with ``LEVEL`` standing for
+``matcher`` or ``match_partition``.
 
-10 Known limits
-===============
+======================================  ==================================================
+File                                    Content
+======================================  ==================================================
+``LEVEL.gds``                           Routed layout with the cells' layouts. The top's
+                                        holds the partition's. The kit's SRAMs have no
+                                        layout and stay empty cells.
+``LEVEL_synth.v``                       Synthesized netlist, before scan insertion
+``LEVEL.v``                             Final netlist, with scan chains stitched
+``LEVEL.lef``                           Abstract with signal pins, supply pins and
+                                        obstructions
+``LEVEL_SS.lib`` to ``LEVEL_FF.lib``    Timing views in functional mode at SS (0.63 V,
+                                        100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+                                        with the clock tree, written without port drivers
+``LEVEL.spef``                          Extracted parasitics of the final layout
+``LEVEL_MODE.sdc``                      Constraints of each mode (``func``, ``shift`` and
+                                        ``capture``) as plain SDC, in ps and fF, with
+                                        propagated clocks
+``manifest.json`` and ``SHA256SUMS``    Path, size and SHA-256 of every file, the commit
+                                        and state of the tree, the make target and log
+                                        of the run that wrote each file, and the sign-off
+                                        runs that read the same file
+======================================  ==================================================
 
-The matcher keeps its rate of one event per 64/LANES core cycles only in the
-rated case of *Subscription matcher: specification*, section 3.1. An event
-outside it, in particular one whose repeats across partitions push the
-reports past 16 beats, runs below the rate but is processed correctly.
+The platform has one set of extraction rules, so each level has one SPEF,
+which sign-off reads at every corner. The project's constraints take their
+mode from the environment. The hand-off SDC of each mode is written from
+them on the routed netlist with its extraction at SS, TT and FF, and is
+then read back alone, and ``make handoff`` fails unless the read-back
+gives the same slacks at each corner. Its port delays refer to the clock
+pin of the register nearest the mean clock arrival, at every corner. The
+Liberty views hold functional timing only, so test-mode timing at the
+chip level is run from the netlist, the SPEF and the shift or capture SDC.
 
-Duplicate removal is exact up to 32 distinct IDs per event in a partition
-and at the top. Beyond that every matching subscriber is still delivered at
-least once, an ID may repeat, and the event is counted in OVERFLOW, so the
-distributor must tolerate repeated IDs in such an event.
+10.2 The partition's views at the top
+-------------------------------------
 
-A malformed event is dropped and counted in MALFORMED, and the next beat
-starts a new event.
+The top treats the partition as a macro, as the table below shows.
 
-Figures that rest on the SRAM models (SRAM timing, SRAM power and IR) are
-estimates. Measured results and the sign-off status stand in the
-README.
+==========================  ===========================================================
+Step of the top             Partition view
+==========================  ===========================================================
+Synthesis                   SS Liberty view, as a black box
+Floorplan and placement     Abstract and SS Liberty view
+Clock tree                  SS and FF Liberty views. The top's register branches aim
+                            at the partition's clock insertion read from the SS view.
+Hold repair after routing   FF Liberty view
+Top views                   The partition's view of the same corner
+GDS                         The partition's routed GDS, placed in each copy
+Flat timing, clock check    The partition's final netlist and SPEF in each copy,
+                            linked with the top's
+==========================  ===========================================================
+
+The abstract's obstructions are notched around each signal pin so that
+the top's wires can land on it.
+
+11 Known limitations
+====================
+
+The block has the limitations below, which the chip must accept or work
+around.
+
+- The block has four predicate lanes in each partition, which gives one
+  event every 16 core cycles in the rated case, 62.5 million events per
+  second at 1.0 GHz.
+- The first match of an event in the latency case leaves exactly 24
+  cycles after its last input beat, the limit itself, with no margin.
+- An event whose repeats across partitions exceed 32 partition beats (two
+  a cycle for 16 cycles) runs below the rated rate, as *Subscription
+  matcher: specification*, section 3.4 explains. It is still processed
+  correctly.
+- Duplicate removal is exact up to 32 distinct IDs per event in a
+  partition and at the top. Beyond that every matching subscriber is still
+  delivered at least once, an ID may repeat, and the event is counted in
+  OVERFLOW, so the distributor must tolerate repeated IDs in such an
+  event.
+- A malformed event is dropped and counted in MALFORMED, and the next beat
+  starts a new event.
+- The SRAMs are the kit's abstract models. They have no layout in the GDS,
+  typical-only timing views taken with a 10% derate at every corner, and
+  estimated power.
+
+12 Open items
+=============
+
+The items in the table below were open in the sign-off list at this
+hand-off. The sign-off runs named are whole runs of the sign-off command.
+
+======================================  =====================================================
+Item                                    Figure and cause
+======================================  =====================================================
+``test_modes`` on both netlists         The test expects table writes to run while
+                                        ``scan_en`` is high, which holds for the RTL but not
+                                        for the routed netlists, whose flops shift. The
+                                        synthesized netlists pass.
+Top clock segment, SS                   ``core_clk`` to the partition pins takes up to
+                                        408.1 ps against the plan's 300 ps (section 5.2).
+                                        Insertion at every flop meets its limit.
+Flat timing parasitics                  About 927 drivers have no parasitics, the
+                                        partitions' port buffers among them. Setup and hold
+                                        pass in every mode at SS and FF apart from that item.
+Shift drop in a partition               0.53 to 0.67% against 0.6% at six of eight column
+                                        landings
+Shift drop at the top, group 0          2.58% (VDD) and 2.54% (VSS) against 2.4%. The top
+                                        step also reads 10 drivers without parasitics.
+Top DRC, rule V4.S.1-2-3                4 markers in the 429 of 2,145 windows checked
+                                        (``t_full3``), where top V4 vias on partition pins
+                                        stand under 33 nm from the partition's own vias
+Partition verdict at the top            The partition's run ``p_full5`` ends OPEN because of
+                                        its netlist simulation item, so no passing run of its
+                                        own judges its GDS
+======================================  =====================================================

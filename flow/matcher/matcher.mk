@@ -117,8 +117,8 @@ MATCHER_ENV = \
   MATCHER_RESULTS=$(MATCHER_BUILD) \
   MATCHER_REPORTS=$(MATCHER_BUILD)/reports
 
-.PHONY: floorplan-top grid-top place-top cts-top route-top final-top report-top gds-top picture-top congestion-top \
-        check-floorplan check-floorplan-bad early-top
+.PHONY: floorplan-top grid-top place-top cts-top route-top final-top report-top gds-top picture-top picture-doc \
+        congestion-top check-floorplan check-floorplan-bad early-top
 
 floorplan-top: $(MATCHER_BUILD)/2_floorplan.odb
 grid-top:      $(MATCHER_BUILD)/2_power.odb
@@ -216,6 +216,22 @@ $(MATCHER_BUILD)/reports/%.png: $(MATCHER_BUILD)/%.odb flow/partition/picture.tc
 	PICTURE_DEF=$(MATCHER_BUILD)/$*.def PICTURE_PNG=$(realpath $(MATCHER_BUILD))/reports/$*.png \
 	$(OPENROAD) flow/partition/picture.tcl > $(MATCHER_BUILD)/logs/picture_$*.log 2>&1
 
+# Small picture of the routed partition for the README. Its palette is cut
+# to 64 colours, because the routes make a full-colour image of this size
+# about 330 kB.
+PICTURE_DOC = doc/images/match_partition_routed.png
+
+picture-doc: $(PICTURE_DOC)
+
+$(PICTURE_DOC): build/match_partition/6_final.odb flow/partition/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_WIDTH=500 \
+	PICTURE_LEFS="$(MACRO_LEFS)" PICTURE_DEF=build/match_partition/6_final.def \
+	PICTURE_PNG=$(realpath build/match_partition)/reports/6_final_doc.png \
+	$(OPENROAD) flow/partition/picture.tcl > build/match_partition/logs/picture_doc.log 2>&1
+	$(SHRINK_PICTURE) build/match_partition/reports/6_final_doc.png -colors 64 -strip $@
+	@size=$$(stat -c %s $@); echo "$@: $$size bytes"; \
+	  test $$size -lt 153600 || { echo "$@ is 150 kB or more"; exit 1; }
+
 # A trial global route of the placed top, for congestion along the spine
 congestion-top: $(MATCHER_BUILD)/3_place.odb $(MATCHER_FLOW)/congestion.tcl
 	$(MATCHER_ENV) $(PNR) $(MATCHER_FLOW)/congestion.tcl > $(MATCHER_BUILD)/logs/congestion.log 2>&1
@@ -226,12 +242,11 @@ congestion-top: $(MATCHER_BUILD)/3_place.odb $(MATCHER_FLOW)/congestion.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The top's abstract and one timing view a corner, each in a session of its
-# own from the constraints without port drivers, then every hand-off file of
-# both levels gathered in build/handoff.
+# own from the constraints without port drivers.
 TOP_VIEWS = $(MATCHER_BUILD)/views
 HANDOFF   = build/handoff
 
-.PHONY: views-top handoff
+.PHONY: views-top handoff handoff-files handoff-sdc handoff-sdc-bad
 
 views-top: $(TOP_VIEWS)/matcher.lef $(TOP_VIEWS)/matcher_SS.lib $(TOP_VIEWS)/matcher_TT.lib \
            $(TOP_VIEWS)/matcher_FF.lib
@@ -243,15 +258,121 @@ $(TOP_VIEWS)/matcher_%.lib: $(MATCHER_BUILD)/6_final.odb $(MATCHER_FLOW)/views.t
 	$(MATCHER_ENV) CORNER=$* PARTITION_LIB=build/match_partition/views/match_partition_$*.lib \
 	  MATCHER_VIEWS=1 WRITE_LEF=0 $(PNR) $(MATCHER_FLOW)/views.tcl > $(MATCHER_BUILD)/logs/views_$*.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+# handoff brings the layouts and views of both levels up to date, then
+# handoff-files fills build/handoff from them without looking at their
+# dates: the SDC of each mode, the copies and the manifest.
+HANDOFF_MODES   = func shift capture
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_JOBS   ?= 2
+HANDOFF_LEVELS  = match_partition matcher
+HANDOFF_SDCS    = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                    $(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+
+# Hand-off file, the build file that it copies, and the make target and log
+# of the run that wrote that file
+HANDOFF_COPIES = \
+  match_partition/match_partition.gds      build/match_partition/6_final.gds                gds         build/match_partition/logs/6_gds.log \
+  match_partition/match_partition_synth.v  build/match_partition/1_synth.v                  synth       build/match_partition/logs/1_synth.log \
+  match_partition/match_partition.v        build/match_partition/6_final.v                  final       build/match_partition/logs/6_final.log \
+  match_partition/match_partition.spef     build/match_partition/6_final.spef               final       build/match_partition/logs/6_final.log \
+  match_partition/match_partition.lef      build/match_partition/views/match_partition.lef  views       build/match_partition/logs/views_lef.log \
+  $(foreach corner,$(HANDOFF_CORNERS),match_partition/match_partition_$(corner).lib \
+    build/match_partition/views/match_partition_$(corner).lib views build/match_partition/logs/views_$(corner).log) \
+  matcher/matcher.gds                      $(MATCHER_BUILD)/6_final.gds                     gds-top     $(MATCHER_BUILD)/logs/6_gds.log \
+  matcher/matcher_synth.v                  $(MATCHER_BUILD)/1_synth.v                       synth-top   $(MATCHER_BUILD)/logs/1_synth.log \
+  matcher/matcher.v                        $(MATCHER_BUILD)/6_final.v                       final-top   $(MATCHER_BUILD)/logs/6_final.log \
+  matcher/matcher.spef                     $(MATCHER_BUILD)/6_final.spef                    final-top   $(MATCHER_BUILD)/logs/6_final.log \
+  matcher/matcher.lef                      $(TOP_VIEWS)/matcher.lef                         views-top   $(MATCHER_BUILD)/logs/views_lef.log \
+  $(foreach corner,$(HANDOFF_CORNERS),matcher/matcher_$(corner).lib \
+    $(TOP_VIEWS)/matcher_$(corner).lib views-top $(MATCHER_BUILD)/logs/views_$(corner).log)
+
+HANDOFF_SDC_ENTRIES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  --entry $(level)/$(level)_$(mode).sdc constraints/$(level).sdc handoff-files $(HANDOFF)/logs/$(level)_$(mode)_load.log))
+
+# The platform has one set of extraction rules, so each level has one SPEF,
+# which sign-off and the views read at every corner.
+HANDOFF_SPEF_NOTE = one extraction, read at SS, TT and FF alike
+
 handoff: gds views gds-top views-top
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/match_partition $(HANDOFF)/matcher
-	cp build/match_partition/6_final.gds build/match_partition/6_final.v build/match_partition/6_final.spef \
-	   build/match_partition/views/match_partition.lef build/match_partition/views/match_partition_*.lib \
-	   constraints/match_partition.sdc $(HANDOFF)/match_partition/
-	cp $(MATCHER_BUILD)/6_final.gds $(MATCHER_BUILD)/6_final.v $(MATCHER_BUILD)/6_final.spef \
-	   $(TOP_VIEWS)/matcher.lef $(TOP_VIEWS)/matcher_*.lib constraints/matcher.sdc $(HANDOFF)/matcher/
-	ls -l $(HANDOFF)/*
+	mkdir -p $(HANDOFF)/match_partition $(HANDOFF)/matcher $(HANDOFF)/logs
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc
+	set -e; entries=; set -- $(HANDOFF_COPIES); \
+	while [ $$# -gt 0 ]; do \
+	  cp $$2 $(HANDOFF)/$$1; \
+	  entries="$$entries --entry $$1 $$2 $$3 $$4"; \
+	  shift 4; \
+	done; \
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --signoff $(SIGNOFF_OUT) \
+	  --note match_partition/match_partition.spef "$(HANDOFF_SPEF_NOTE)" \
+	  --note matcher/matcher.spef "$(HANDOFF_SPEF_NOTE)" \
+	  $$entries $(HANDOFF_SDC_ENTRIES)
+	ls -l $(HANDOFF)/match_partition $(HANDOFF)/matcher
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+# One SDC a level and mode, written from the project's constraints on the
+# routed netlist and then read back alone, in sessions of their own. Each
+# session holds the three corners, about 2.2 GB.
+handoff-sdc: $(HANDOFF_SDCS)
+
+HANDOFF_SDC_ENV = THREADS=$(THREADS) CORNER=SS CORNERS="$(HANDOFF_CORNERS)"
+
+HANDOFF_PARTITION_ENV = \
+  $(HANDOFF_SDC_ENV) \
+  FLOW_DIR=flow/partition \
+  PARTITION_MACROS="$(PARTITION_MACROS)" \
+  HANDOFF_NETLIST=build/match_partition/6_final.v \
+  HANDOFF_SPEF=build/match_partition/6_final.spef
+
+HANDOFF_TOP_ENV = \
+  $(HANDOFF_SDC_ENV) \
+  PARTITION_LEF=$(PARTITION_LEF_VIEW) \
+  PARTITION_LIB=$(PARTITION_SLOW_VIEW) \
+  HANDOFF_NETLIST=$(MATCHER_BUILD)/6_final.v \
+  HANDOFF_SPEF=$(MATCHER_BUILD)/6_final.spef
+
+# Writes the SDC, then reads it back: $(call HANDOFF_SDC_RUN,environment,level,mode)
+define HANDOFF_SDC_RUN
+mkdir -p $(@D) $(HANDOFF)/logs
+for step in write load; do \
+  log=$(HANDOFF)/logs/$(2)_$(3)_$$step.log; \
+  $(1) HANDOFF_LEVEL=$(2) SIGNOFF_MODE=$(3) HANDOFF_STEP=$$step HANDOFF_SDC=$@ \
+    HANDOFF_SOURCE_SDC=constraints/$(2).sdc HANDOFF_FIGURES=$(HANDOFF)/logs/$(2)_$(3).figures \
+    $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $$log 2>&1; \
+  status=$$?; \
+  grep '^CHECK FAIL' $$log; \
+  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASS' $$log || grep -q '^CHECK FAIL' $$log; then \
+    echo "$(2) $(3): SDC $$step failed, exit $$status ($$log)"; rm -f $@; exit 1; \
+  fi; \
+done
+echo "$(2) $(3): SDC read back, $$(grep -c '^CHECK PASS' $(HANDOFF)/logs/$(2)_$(3)_load.log) figures equal"
+endef
+
+$(HANDOFF)/match_partition/match_partition_%.sdc: scripts/handoff_sdc.tcl constraints/match_partition.sdc
+	@$(call HANDOFF_SDC_RUN,$(HANDOFF_PARTITION_ENV),match_partition,$*)
+
+$(HANDOFF)/matcher/matcher_%.sdc: scripts/handoff_sdc.tcl constraints/matcher.sdc
+	@$(call HANDOFF_SDC_RUN,$(HANDOFF_TOP_ENV),matcher,$*)
+
+# The partition's capture SDC read against the figures of its shift SDC,
+# which must fail
+handoff-sdc-bad: $(HANDOFF)/match_partition/match_partition_capture.sdc \
+                 $(HANDOFF)/match_partition/match_partition_shift.sdc
+	$(HANDOFF_PARTITION_ENV) HANDOFF_LEVEL=match_partition SIGNOFF_MODE=capture HANDOFF_STEP=load \
+	  HANDOFF_SDC=$(HANDOFF)/match_partition/match_partition_capture.sdc \
+	  HANDOFF_FIGURES=$(HANDOFF)/logs/match_partition_shift.figures \
+	  $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF)/logs/bad.log 2>&1; \
+	  status=$$?; grep '^CHECK FAIL' $(HANDOFF)/logs/bad.log; \
+	  test $$status -ne 0 && grep -q '^CHECK FAIL' $(HANDOFF)/logs/bad.log \
+	  || { echo "the read-back check passed a capture SDC against shift figures"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
