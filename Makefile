@@ -10,6 +10,7 @@ include flow/partition/settings.mk
 include flow/matcher/matcher.mk
 include tests/shift.mk
 include tests/coverage.mk
+include tests/test_modes.mk
 include scripts/checks.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

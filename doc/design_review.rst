@@ -165,6 +165,14 @@ R6    On the routed netlists the flops shift    minor     The check moved from t
       writes there, and the per-group clock               stopped for 32 cycles, and its group's  muxes' test clocks are
       selection of the tap muxes went                     chains must hold every bit while all    swapped
       unchecked on the final netlists.                    other chains shift on.
+
+R7    On the routed netlists the bench's        minor     The interface specification gives what  test_modes (a table write
+      test_modes run judged the outputs and               each test mode keeps and how it is      in flight into shift for
+      AHB responses while scan_en was high,               left. The run judges no output in       each SRAM), failing in
+      where the shifted flops drive them, so              shift, leaves it through both resets    make test-modes-bad (SRAM
+      gatesim failed there from every start.              in capture, and checks the SRAM words   hold in capture only,
+                                                          and reset values.                       test_mode and scan_en
+                                                                                                  swapped)
 ====  ========================================  ========  ======================================  ==========================
 
 All findings have a fix. The layout findings were checked on the routed

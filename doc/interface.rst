@@ -427,9 +427,7 @@ a 5 ns period.
 ``scan_en`` may change only while all four test clocks are stopped low.
 Because the staggered shift clocks are never all low together, the test
 clock controller stops them for each change of ``scan_en`` and leaves at
-least 5 ns before the next edge. In test
-modes the SRAM chip enables are held off and the reset synchronizers pass
-the reset pins directly.
+least 5 ns before the next edge.
 
 Scan chains: partition p has chains 4p to 4p+3 (``scan_in`` and
 ``scan_out`` bits), the top's core flops have chains 32 to 35 and its
@@ -440,3 +438,62 @@ after the rising edge of the test clock that times it (a fifth and two
 fifths of the period), and strobes each output 1.0 ns before the next
 edge. A chain's ``scan_in`` and ``scan_out`` are timed by its group's test
 clock in shift and by ``test_clk_0`` in capture.
+
+9.1 Behaviour in the test modes
+-------------------------------
+
+``test_mode`` alone holds the chip enable of every SRAM off, without
+passing through any flop, and makes the reset pins act directly, without
+their synchronizers. The table below gives what each test mode does to the
+flops, the SRAMs and the ports.
+
+=======  ==============================================  =======================  ===============================================
+Mode     Flops                                           SRAMs                    Ports
+=======  ==============================================  =======================  ===============================================
+shift    Each takes the previous flop of its chain at    Neither read nor         Only ``scan_out`` is defined. Events, matches
+         each edge of its clock, so their state before   written, words kept      and AHB transfers are not defined.
+         shift is lost
+capture  Each takes its functional next state once at    Neither read nor         Register accesses and table commands are
+         each edge of ``test_clk_0``, with the core      written, words kept      carried out, but table writes leave the
+         and fabric domains as one domain                                         directory and leaf words unchanged. The
+                                                                                  matches of an event are not defined.
+=======  ==============================================  =======================  ===============================================
+
+No SRAM word changes in either test mode. This includes a table write
+that is still on its way to the partitions when a test mode is entered,
+which never reaches the SRAM.
+
+9.2 Return to functional operation
+----------------------------------
+
+A test mode is left through both resets, applied as follows:
+
+1. Stop the test clocks, set ``scan_en`` to 0 and pull ``core_rst_n`` and
+   ``fabric_rst_n`` low.
+2. Give at least four rising edges of ``test_clk_0``.
+3. Stop ``test_clk_0``, set ``test_mode`` to 0 with both resets still low,
+   and hold them low for the minimum length of section 8 with ``core_clk``
+   and ``fabric_clk`` running.
+
+The resets must act in capture, while the chip enables are still held off.
+A partition's reset passes through three registers (two in the top and
+one at the partition's port), so its flops take the reset at the fourth
+edge, and the SRAM enables, which are driven by reset flops, are then off.
+If ``test_mode`` falls before the partitions have taken the reset, they run
+from the shifted state on the core clock and can write any SRAM word.
+
+Once the resets end, the matcher is in the state of the table below, which
+is that of a power-up reset except for the SRAMs.
+
+=====================================  ======================================================
+Item                                   State after the resets
+=====================================  ======================================================
+Directory and leaf words               As written before the test mode was entered
+Attribute indexes                      0, so nothing matches until they are written again
+EVENTS, MALFORMED, OVERFLOW, ERRORS    0
+STATUS                                 0 once the core domain is ready
+COMMAND                                Reads 0
+STAGE0 to STAGE7                       Not defined, because the fabric reset keeps them.
+                                       Every staging register of a command is written again.
+Event tag                              0 for the first event
+=====================================  ======================================================

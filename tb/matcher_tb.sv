@@ -316,6 +316,10 @@ module matcher_tb;
   bit          stalled = 0;
   logic [63:0] stalled_data;
 
+  // low from the start of shift until the reset that leaves it has acted,
+  // because the shifted flops drive the outputs in that time
+  bit          outputs_defined = 1;
+
   always @(posedge core_clk) begin
     case (ready_mode)
       0:       match_ready <= 1;
@@ -325,7 +329,9 @@ module matcher_tb;
   end
 
   always @(posedge core_clk) begin
-    if (core_held_in_reset()) begin
+    if (!outputs_defined) begin
+      stalled = 0;
+    end else if (core_held_in_reset()) begin
       if (match_valid) bench_fail("match_valid high during core reset");
       if (event_ready) bench_fail("event_ready high during core reset");
       stalled = 0;
@@ -1904,8 +1910,8 @@ module matcher_tb;
     test_clock_run = running;
   endtask
 
-  // Table commands are carried out in capture mode, but the SRAMs keep
-  // their words, because their chip enables are held off in test modes.
+  // Table commands carried out in a test mode leave every SRAM word as it
+  // was, because the chip enables are held off.
   task automatic keep_sram_words(int first);
     for (int s = reference.writes.size() - 1; s >= first; s--) begin
       table_write written;
@@ -1930,13 +1936,44 @@ module matcher_tb;
     drain();
   endtask
 
+  // staging words and COMMAND alone, with no STATUS read behind them, so
+  // that the write is still on its way to the partitions as shift begins
+  task automatic post_table_write(int sel, int address, table_word_t value);
+    int ids[$];
+    int words;
+    words = (sel == TABLE_DIRECTORY) ? 8 : 4;
+    for (int k = 0; k < words; k++) ids.push_back(ahb_post(1, REG_STAGE + 16'(4 * k), value[32*k +: 32]));
+    ids.push_back(ahb_post(1, REG_COMMAND, {16'd0, sel[1:0], 1'b1, 3'd0, address[9:0]}));
+    foreach (ids[i]) ahb_wait(ids[i]);
+  endtask
+
+  // Both resets are asserted in capture, so that they reach every flop
+  // before test_mode falls and the SRAM enables come out of reset.
+  localparam int EXIT_CAPTURE_CYCLES = 4;
+
+  task automatic leave_test_modes();
+    set_mode(1, 0, 4'b0000);
+    core_rst_n        = 0;
+    fabric_rst_n      = 0;
+    core_reset_fall   = $realtime;
+    fabric_reset_fall = $realtime;
+    test_clock_run    = 4'b0001;
+    repeat (EXIT_CAPTURE_CYCLES) @(posedge test_clk[0]);
+    outputs_defined = 1;
+    set_mode(0, 0, 4'b0000);
+
+    // 20 ns on the functional clocks, the first 5 ns in set_mode
+    #(15.0);
+    core_rst_n   = 1;
+    fabric_rst_n = 1;
+  endtask
+
+  localparam int SHIFT_CYCLES = 64;
+
   task automatic test_test_modes();
-    bit [31:0] status;
-    int        first;
-    int        group[PARTITIONS];
-    int        polls;
-    bit [3:0]  running;
-    group = '{0, 2, 1, 3, 2, 0, 3, 1};
+    bit [31:0]   status;
+    int          first;
+    table_word_t word;
 
     // leaf words 100-103, one in each bank, reached by the lower half of
     // attribute 5 in every partition
@@ -1957,28 +1994,35 @@ module matcher_tb;
     load(TABLE_DIRECTORY, 0, 1, 30, directory_word(descriptor(24'h800000, 24'hffffff, 100, 4), 0, 0, 0));
     keep_sram_words(first);
 
-    // shift with one group's clock stopped: a partition of that group frees
-    // no slot, so the top sends it four writes and holds the fifth, while a
-    // partition of group 0 runs on test_clk_0 and takes every write
-    for (int p = 0; p < PARTITIONS; p++) begin
-      running = (group[p] == 0) ? 4'b0001 : (4'b1111 & ~(4'b0001 << group[p]));
-      set_mode(1, 1, running);
-      for (int n = 0; n < 5; n++) begin
-        issue_word(TABLE_INDEX, p, 0, 15, table_word_t'(index_entry(0, 0)), status);
-        polls = 0;
-        while (status[0] && polls < 40) begin
-          read_register(REG_STATUS, status);
-          polls++;
-        end
-        if (status[0] != (group[p] != 0 && n == 4)) begin
-          bench_fail($sformatf("shift, test_clk_%0d stopped: write %0d to partition %0d %s", group[p], n, p,
-                               status[0] ? "held" : "sent"));
-        end
+    // shift with a table write in flight, once for each SRAM of every
+    // partition, then out through both resets
+    for (int round = 0; round < 5; round++) begin
+      if (round < 4) begin
+        word = table_word_t'(leaf_entry(1, 3320 + round, 0, 0, 24'hffffff, 1, 0, 24'hffffff));
+        post_table_write(TABLE_LEAF, 100 + round, word);
+      end else begin
+        word = directory_word(descriptor(24'h800000, 24'hffffff, 100, 4), 0, 0, 0);
+        post_table_write(TABLE_DIRECTORY, 30, word);
       end
-      set_mode(0, 0, 4'b0000);
-      pulse_both_resets(30.0);
+
+      outputs_defined = 0;
+      set_mode(1, 1, 4'b1111);
+      repeat (SHIFT_CYCLES) @(posedge test_clk[0]);
+      leave_test_modes();
+
       wait_core_ready();
       wait_status_idle(status);
+      if (status != 32'h0) bench_fail($sformatf("STATUS 0x%0h after shift", status));
+      keep_sram_words(first);
+
+      // reset values, and staging registers undefined
+      for (int k = 0; k < 8; k++) stage_known[k] = 0;
+      check_counters($sformatf("after shift %0d", round));
+      check_register(REG_COMMAND, 32'h0, "COMMAND after shift");
+
+      // index cleared: one empty last beat per event
+      probe_halves(2);
+      if (round < 4) set_mode(1, 0, 4'b0001);
     end
 
     // functional again: the SRAMs hold the words written before capture
