@@ -468,59 +468,207 @@ Total (about two thirds of 328 tracks)           about 223
 
 The core clock enters at the southwest corner next to the chip's clock
 generator. The top's tree is a designed trunk. One root mux at the corner
-passes ``core_clk``, or ``test_clk_0`` in test modes. The trunk runs north
-along the west strip to the spine and east along the spine, with a tap at
-each column centre, on upper layers with a non-default rule, delay-balanced
-so that the western taps match the eastern. At each tap a clock mux for each
-of the column's two partitions selects the trunk, or in shift that
-partition's group clock, which reaches the taps on a separate thin trunk.
-The functional and capture clocks share one path to the taps, which keeps
-OCV off the broadcast and result boundary paths. The top's flops are
-balanced into the partitions' window, and SRAM clock pins sit on the
+passes ``core_clk``, or ``test_clk_0`` in test modes, and takes the clock
+pin directly. The trunk runs north along the west strip to the spine and
+east along the spine as a balanced tree, with a tap at each column centre,
+on M6 and M7 at double spacing. Its repeaters are SLVT inverters every
+100 um (a buffer behind the root mux, a smaller inverter at the start of
+each leg out of a fork), an even number to every tap, so that each tap
+lies the same wire and the same stages from the root. At each tap a clock
+mux for each of the column's two partitions selects the trunk, or in shift
+that partition's group clock, and a buffer beside it drives the
+partition's ``clk`` pin. The group clocks reach the taps on trunks of their
+own, built the same way and padded with delay buffers until they arrive
+with the functional trunk. The functional and capture clocks share one path
+to the taps, which keeps OCV off the broadcast and result boundary paths.
+The top's flops hang on delay chains at the taps and are balanced into the
+partitions' window, a fifth of the way from its earliest to its latest
+flop, and the fabric flops 30 ps behind them. SRAM clock pins sit on the
 register tree, within its window, rather than on a macro tree of their own.
 
-The budget at the slow corner is given in the table below. It applies to
-all flops and SRAMs of both levels.
+The budget at the slow corner, with the 5% late derate, is given in the
+table below. It applies to every flop and SRAM of both levels in every
+mode: ``core_clk`` in func, ``test_clk_0`` in capture, and in shift each
+group's test clock to its own partitions (``test_clk_0`` also to the top's
+flops).
 
 =================================================================  ============================
 Segment                                                            Budget
 =================================================================  ============================
-``core_clk`` pin through root mux, trunk and tap mux to ``clk``    300 ps, within 30 ps across
-                                                                   the eight partition pins
-Partition ``clk`` pin to its flops and SRAMs                       270 ps, skew 50 ps
+Clock pin through root mux, trunk, tap mux and buffer to ``clk``   385 ps, within 30 ps across
+                                                                   the partition pins of one clock
+Partition ``clk`` pin, driven with a 25 ps edge, to its flops      185 ps, skew 50 ps
 Insertion delay (requirement 595 ps)                               570 ps
 Skew at each flop, both levels (requirement 100 ps)                80 ps
 =================================================================  ============================
 
-The budget assumes SLVT clock buffers at both levels. With LVT buffers the
-top's segment to column 3 comes to about 325 ps and a seven-stage partition
-tree to 229 to 270 ps, 595 to 630 ps in all, which misses the requirement.
-The clock buffers are a small share of the cells, well inside the 32% SLVT
-cap.
+The split follows from the partition's tree. With clusters of 20 sinks
+and its clock gates at the leaves, the partition's tree has six to seven
+stages and a latest path of 182 ps from its pin, and neither larger nor
+smaller clusters shortened it (206 and 208 ps). Of the top's 370 ps, the
+two muxes and the tap buffer take about 100 ps, and the trunk about 260 ps
+for the 729 um to the farthest tap. A trunk of buffers every 160 um took
+307 ps over the same way, since most of a stage's time there is the wire's
+resistance into the next input.
 
 7 Power and IR
 ==============
 
-Each partition has M1 and M2 rails, M5 straps at 2.7 um and M6 straps at
-5.4 um, with its power pins on M6. The M5 pitch keeps every row end within
-2.7 um of a strap, also in the channels between leaf banks. The top has M7 straps that land on the partitions' M6 pins and an M8
-and M9 mesh over the whole outline. One bump array on a 50 um pitch covers
-the outline, with VDD and VSS alternating and each bump feeding the M9 straps
-under its pad. On a 598 x 299 um die that is 12 x 6 = 72 bumps, 36 per rail.
+7.1 Grid
+--------
 
-Static IR drop is at most 3% of the supply per rail. The drops of the two
-levels add, so the limit is split as 2.4% at the top and 0.6% in a
-partition, because the drop inside a partition, from its M6 pins, is small
-against that of the top mesh. The requirement applies at 1.25 times the
-power of the sustained-rate workload, and static drop scales linearly with
-current, so the specification's limits at the workload's own power are
-1.92% and 0.48%. The second case is shift, with one group's current, half
-its flops toggling, spread over the 1.25 ns to the next group's edge. It is
-held to the same 2.4% and 0.6% by the project's shift IR script.
+The supply enters through one bump array over the whole outline. An M8 and
+M9 mesh at the top spreads it, M7 straps carry it down onto each
+partition's M6 pins, and each partition's own M5 and M6 straps take it to
+the M1 and M2 rails of its rows. The channels of the top have no M5 or M6
+straps, because the partitions' signal pins are reached on those layers,
+so the rails there join the M7 straps through via stacks. The layers of
+both levels are listed in the table below, with widths and pitches for
+each net.
 
-SRAM power for IR analysis is taken as 2.0 mW per leaf bank and 1.5 mW per
-directory at a read every cycle, 9.5 mW per partition and 76 mW in all.
-These figures are estimates, since the SRAM models are abstract.
+=========  =====  ==========  ===========  ===================================================
+Level      Layer  Width (um)  Pitch (um)   Use
+=========  =====  ==========  ===========  ===================================================
+Partition  M1/M2  0.018       row          Rails along every row
+Partition  M5     0.12        2.7          Straps, offset to clear the SRAM pin edges, and
+                                           joined to the SRAMs' M4 supply bars
+Partition  M6     0.288       5.4          Straps, which are the partition's supply pins
+Top        M1/M2  0.018       row          Rails in the channels, joined to M7 by via stacks
+Top        M7     0.544       10.8         Straps over the outline, landing on the partition
+                                           pins through V6 arrays
+Top        M8     1.6         8.0          Mesh, power only
+Top        M9     1.6         8.0          Mesh, power only, fed at the bumps
+=========  =====  ==========  ===========  ===================================================
+
+The die measures 648.0 x 324.0 um. The bumps sit on a 50 um pitch, 13 x 6
+= 78 of them centred on the outline (the first at x = 24 um, y = 37 um),
+with VDD and VSS alternating in both directions, 39 per rail. Each 16 um
+pad feeds the two M9 straps of its net under it, at four points 4 um apart
+along each strap. The grid stage writes these feed points for the top's
+sign-off configuration and for the drop check.
+
+7.2 Currents
+------------
+
+Static IR drop is at most 3% of the supply (21 mV at the typical 0.7 V)
+per rail, in two cases. The workload case takes each instance at 1.25
+times its power in the sign-off run of the sustained-rate workload. The
+shift case takes one group shifting, half its flops toggling on its test
+clock, with the dynamic energy of each 5 ns period drawn in the 1.25 ns
+before the next group's edge, and every other instance at its leakage. The
+top's flops and their logic shift with group 0. The powers that result are
+given in the table below.
+
+==================================================  ============  ===============
+Power (mW)                                          Shift         Workload x 1.25
+==================================================  ============  ===============
+Partition, of its group                             34.3          27.0
+Partition, of another group                         0.7           27.0
+SRAMs of one partition                              11.4          17.8
+Top's own cells (group 0 in shift)                  31.1          11.0
+Whole matcher                                       104           227
+==================================================  ============  ===============
+
+The SRAM figures are estimates, because the SRAM models are abstract. In
+the workload each SRAM draws about 2.8 mW (3.5 mW with the 1.25 margin),
+more than the 2.0 mW per leaf bank and 1.5 mW per directory that the
+requirement gives for a read every cycle. In shift the chip enables are
+held off, but the clock pins still toggle, and the models charge their
+full clock energy on every edge. That is 2.2 mW for each SRAM in the shift
+window, 10.8 mW of a partition's 34.3 mW. Gating the SRAM clocks in the
+test modes would take 3.4 to 3.9 mV off the top's drop at the partitions of
+group 0 (run ``build/ir/t_sramclk``), but it needs an RTL change and is not
+made.
+
+7.3 Budget between the levels
+-----------------------------
+
+The drops of the two levels add only inside a partition. A cell there sees
+the top's drop where its partition lands plus the partition's own drop
+from its M6 pins to the cell. The solver ties all pins of a block to one
+node, so the top's drop at a partition is one figure for each copy. The
+top's own cells in the channels see the top's drop alone. The 3% limit is
+therefore shared as in the table below, for both cases at the power that
+the requirement names. At the workload's own power each share is 1.25
+times smaller.
+
+=============================================  ========  ==========================
+Drop                                           Budget    At the workload's own power
+=============================================  ========  ==========================
+Partition, from its landings to any cell       0.8%      0.64%
+Top, where a partition lands                   2.2%      1.76%
+Top, at its own cells                          3.0%      2.4%
+Both levels added, at every instance           3.0%      2.4%
+=============================================  ========  ==========================
+
+The split follows from the drop maps. The partition's drop is local: its
+worst point in shift is a cluster of full adder, majority and XOR cells
+near the pin edge (x = 93 um, y = 137 to 139 um), which draws 1.4 mW in a
+10 x 10 um square, 4% of the partition's current in 0.4% of its area. Of
+its 3.76 mV (column 1, VSS), 1.5 mV lies along M6 between landings,
+0.8 mV in the vias from M4 to M6, 1.4 mV in the via stacks from the rails
+to M4 and 0.1 mV along the rails. The top's drop at a landing grows with
+the group's current and the distance to the bumps. At partition 5 in group
+0 it was 12.45 mV, of which about 6.6 mV lies in the M8 and M9 mesh. Note
+that the solver feeds a block's current in at the middle of each of its
+pin shapes, so about 5 mV of that figure lies between the M7 straps and
+that node and repeats part of the M6 drop that the partition's own run
+counts. The sum is pessimistic by that share. The top's own worst cell is
+at the east end of the spine, where the east strip draws 10.9 mW of the
+top's 31.1 mW in shift. Its 14.45 mV split
+into 4.2 mV in the mesh, 5.9 mV in the M7 strap and via stack at
+x = 639.9 um and 4.3 mV along 6 um of rail to the die edge.
+
+The sign-off command's limits (0.48% for the partition and 1.92% for the
+top, at the workload's own power) were set from an earlier split of 0.6%
+and 2.4%. Its top run counts the top's own cells only (8.8 mW in run
+``t_full3``), not the partitions' current, so the drop where the
+partitions land is judged by the project's check alone.
+
+7.4 Results
+-----------
+
+The project's drop check (``make ir``) runs both levels in both cases, the
+partition once for each column's landing, and adds the levels at every
+instance. The solver adds the timing engine's own power of each instance
+to the power that it is given, so the check subtracts that power again and
+proves with one solve at zero current that nothing is left. The earlier
+shift figures of 0.53 to 0.67% in the partition and 2.58% at the top
+included that power. The worst figures of either rail are given in the
+table below, for the grid of section 7.1 (run ``build/ir/run1``) and for
+a trial of a denser top grid, M7 at 5.4 um and M8 and M9 2.0 um wide,
+placed and routed again from the grid stage (run ``build/ir/trial_grid_C``).
+
+=============================  ======  ===============  ===============  ===============
+Drop (worst rail)              Budget  Grid of 7.1,     Grid of 7.1,     Denser trial,
+                                       shift            workload x 1.25  shift
+=============================  ======  ===============  ===============  ===============
+Partition                      0.8%    0.54%            0.36%            0.49%
+Top, at a landing              2.2%    1.78%            1.43%            1.18%
+Top, own cells                 3.0%    2.07%            1.29%            1.45%
+Both levels added              3.0%    2.31%            1.78%            1.60%
+=============================  ======  ===============  ===============  ===============
+
+The denser grid takes a third off the shift drop at the top, but its via
+stacks in the spine slowed the clock trunk on M6 by about 20 ps (run 008),
+which the clock budget of section 6 cannot spare, and the grid of section
+7.1 meets every budget with 0.7% to spare. The trial is not used. Its
+workload case was not run, because that power comes from a sign-off run of
+the same layout. The trial's own top cells
+draw 29.4 mW in shift against 31.1 mW before, since placement and buffering
+were redone. The top's shift run also reads 10 drivers without parasitics,
+the tap clock muxes, whose names hold a slash that the parasitics reader
+takes for a level of hierarchy.
+
+.. figure:: images/ir_partition.png
+
+   Partition drop in its worst case, shift at the landing of column 1,
+   VSS (run ``build/ir/run1``).
+
+.. figure:: images/ir_top.png
+
+   Top drop in its worst case, shift of group 0, VDD, with each partition
+   drawn at the drop where it lands (run ``build/ir/run1``).
 
 8 Margins and timing
 ====================
@@ -621,11 +769,11 @@ partition_tables  Single-partition writes under a full event stream, every
 dedup             Random repeats across partitions (after repeats).
 ahb_bursts        SEQ bursts with BUSY beats, IDLE with the slave selected, a
                   command sent as SEQ (after ahb).
-test_modes        Capture: leaf and directory writes do not land. Shift with one
-                  group's clock stopped: that group's partition holds its fifth
-                  write (after reset_min). On the scanned netlist the flops
-                  shift while scan_en is high, so this part holds for the RTL
-                  only.
+test_modes        Capture: leaf and directory writes do not land. Shift with a
+                  write to each SRAM in flight, then the exit of interface
+                  section 9.2: registers, counters and indexes as after reset,
+                  the SRAM words kept (after reset_min). The per-group clock
+                  selection is checked by the shift simulation.
 rated_pace        Rated events back to back on the workload's tables and on 32
                   one-word clusters in one partition, at most 64/LANES cycles
                   per event plus one cycle over the window (after bank_layouts).
