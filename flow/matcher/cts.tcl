@@ -198,6 +198,20 @@ foreach pin $fabric_flops {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+# Each clock pin that reaches the root muxes directly gets a buffer beside
+# it, since sign-off wants a buffer between every port and its logic; the
+# test trunks of the other test clocks start with a repeater of their own.
+foreach port {core_clk fabric_clk test_clk_0} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [lsearch -all -inline -not [$port_net getITerms] NULL]
+  set box [[$block findBTerm $port] getBBox]
+  set buffered [new_buffer ${port}_buffer $::env(TOP_PIN_BUFFER) $port_net 0.3 [microns [$box yMin]]]
+  move_pins $loads $buffered
+}
+
+# ----------------------------------------------------------------------------
 # Functional trunk
 # ----------------------------------------------------------------------------
 # North along the west strip to the spine, then a balanced tree along the
@@ -205,8 +219,8 @@ foreach pin $fabric_flops {
 # Every tap lies the same length of wire and the same number of stages
 # from the root mux, so the western taps match the eastern ones. With
 # inverters as repeaters (about half a buffer's delay a stage in SLVT),
-# the inverters from the root to a tap must be even in number; the first
-# stage is a buffer, so the west leg takes one more where the sum is even.
+# the inverters from the root to a tap must be even in number, so the west
+# leg takes one more where their sum is odd.
 # Each leg out of a fork starts with a smaller inverter, since two inputs
 # at the end of one segment slowed the fork's net by some 10 ps.
 set trunk_master  $::env(TOP_TRUNK_BUFFER)
@@ -223,18 +237,17 @@ set leg_centre [stage_count [expr {abs($middle - $trunk_x)}] $trunk_spacing]
 set leg_pair   [stage_count [expr {abs($middle - $pair_01)}] $trunk_spacing]
 set leg_tap    [stage_count [expr {abs($pair_01 - $tap_x(0))}] $trunk_spacing]
 set trunk_stages [expr {$leg_west + $leg_centre + $leg_pair + $leg_tap}]
-if {[string match INV* $trunk_master] && $trunk_stages % 2 == 0} {
+set inverters    [expr {$trunk_stages - ($::env(TOP_TRUNK_FIRST) ne "" ? 1 : 0)}]
+if {[string match INV* $trunk_master] && $inverters % 2} {
   incr leg_west
   incr trunk_stages
 }
-puts "trunk: $trunk_stages stages to each tap, the first $::env(TOP_TRUNK_FIRST) and the rest $trunk_master (west $leg_west, centre $leg_centre, pair $leg_pair, tap $leg_tap)"
+puts "trunk: $trunk_stages stages of $trunk_master to each tap, first stage [expr {$::env(TOP_TRUNK_FIRST) ne "" ? $::env(TOP_TRUNK_FIRST) : $trunk_master}] (west $leg_west, centre $leg_centre, pair $leg_pair, tap $leg_tap)"
 
-# The first stage is a buffer, whose small input keeps the root mux fast
-set first_step [expr {abs($trunk_y - $root_y) / $leg_west}]
-set first  [new_buffer trunk_core_first $::env(TOP_TRUNK_FIRST) $core_net $trunk_x $root_y]
-lappend trunk_nets(trunk_core) $first
-set west   [buffered_wire trunk_core $trunk_master $first $trunk_x [expr {$root_y + $first_step}] \
-  $trunk_x $trunk_y $trunk_spacing [expr {$leg_west - 1}]]
+# A buffer may take the first stage, whose small input keeps the root mux
+# fast
+set west [buffered_wire trunk_core $trunk_master $core_net $trunk_x $root_y $trunk_x $trunk_y $trunk_spacing \
+  $leg_west $::env(TOP_TRUNK_FIRST)]
 set centre [buffered_wire trunk_core $trunk_master $west $trunk_x $trunk_y $middle $trunk_y $trunk_spacing $leg_centre]
 foreach {first second} {0 1 2 3} {
   set pair_x [expr {($tap_x($first) + $tap_x($second)) / 2}]
