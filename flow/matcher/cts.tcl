@@ -259,8 +259,9 @@ foreach {first second} {0 1 2 3} {
   }
 }
 
-# Partition muxes on their taps, in SLVT like every other clock cell
-foreach inst [concat [lmap index {0 1 2 3 4 5 6 7} { set mux($index) }] $fabric_mux] {
+# Root and partition muxes in SLVT like every other clock cell; the core
+# root mux came out of synthesis in RVT at 59 ps, against 37 in SLVT
+foreach inst [concat [lmap index {0 1 2 3 4 5 6 7} { set mux($index) }] $core_mux $fabric_mux] {
   $inst swapMaster [$db findMaster [regsub {_[A-Z]+$} [[$inst getMaster] getName] _SL]]
 }
 for {set index 0} {$index < 8} {incr index} {
