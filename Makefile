@@ -278,7 +278,7 @@ FUNCTION_CHECKS  ?= lock,design,bench,mutants
 
 ci: function-top function-partition ci-partition gds views early-partition \
     gds-top check-floorplan check-floorplan-bad early-top \
-    shift-partition shift-top xprop shift-bad xprop-bad \
+    shift-partition shift-top xprop shift-bad xprop-bad test-modes-bad \
     coverage-check coverage-check-bad clock-check-bad
 
 # ----------------------------------------------------------------------------
@@ -289,7 +289,7 @@ ci: function-top function-partition ci-partition gds views early-partition \
 # the target fails if any of them failed; listed misses are in
 # signoff/pending.
 SIGNOFF_JOBS     ?= 6
-OWN_CHECKS        = shift-partition shift-top xprop flat-timing clock-check shift-ir coverage-check
+OWN_CHECKS        = shift-partition shift-top xprop flat-timing clock-check ir coverage-check
 
 signoff: gds views gds-top
 	status=0; \

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl : placed top and partition against the floorplan
+# check_floorplan.tcl : placed or routed levels against the floorplan
 # ============================================================================
 #
 # CHECK_EDIT may name a script that alters the design before the checks.
@@ -78,18 +78,24 @@ set width  [um [$die dx]]
 set height [um [$die dy]]
 set tolerance 0.01
 
-# Standard cells, macros and the SLVT share
+# Standard cells, macros and the SLVT share. Fill cells of a routed layout
+# count for none of the figures below.
 set cells  {}
 set macros {}
+set fill   0
 set slvt   0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    incr fill
   } else {
     lappend cells $inst
-    incr slvt [string match *_SL [[$inst getMaster] getName]]
+    incr slvt [string match *_SL [$master getName]]
   }
 }
+puts "FIGURE $level:cells [llength $cells] cells and [llength $macros] macros, $fill fill cells left out"
 set share [expr {100.0 * $slvt / max(1, [llength $cells])}]
 verdict [expr {$share <= 32.0}] slvt_share [format "%.1f%% of %d cells (at most 32%%)" $share [llength $cells]]
 
@@ -117,19 +123,33 @@ proc check_layers {limit} {
       }
     }
   }
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+
+  # Wires are read from the DEF's regular nets, since decoding every wire
+  # of a routed level through the database takes the better part of an hour
+  set def [open $::env(CHECK_DEF)]
+  set section {}
+  set net {}
+  set levels [dict create]
+  while {[gets $def line] >= 0} {
+    if {[regexp {^(NETS|SPECIALNETS|END)\M} $line -> keyword]} {
+      set section [expr {$keyword eq "NETS" ? "nets" : ""}]
       continue
     }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != 8} {
-      if {[$decoder getLayer] ne "NULL" && [[$decoder getLayer] getRoutingLevel] > $highest} {
-        lappend above [$net getName]
-        break
+    if {$section ne "nets"} {
+      continue
+    }
+    regexp {^\s*-\s+(\S+)} $line -> net
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)} $line] {
+      if {![dict exists $levels $layer]} {
+        set found [$::tech findLayer $layer]
+        dict set levels $layer [expr {$found eq "NULL" ? 0 : [$found getRoutingLevel]}]
+      }
+      if {[dict get $levels $layer] > $highest && [lindex $above end] ne $net} {
+        lappend above $net
       }
     }
   }
+  close $def
   verdict [expr {![llength $above]}] routing_layers \
     "signal pins and wires at or below $limit[expr {[llength $above] ? ", above: [lrange $above 0 4]" : ""}]"
 }
@@ -330,9 +350,6 @@ if {$level eq "partition"} {
   set used 0.0
   foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
-      continue
-    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]

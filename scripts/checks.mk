@@ -17,6 +17,16 @@ CHECK_MODES     = func shift capture
 CHECK_CORNERS   = SS FF
 CHECK_SCOPES    = partition top flat
 
+# Clock budget of the specification, in ps at SS: every flop and SRAM of
+# both levels, the spread at the partition clock pins, the top's segment to
+# those pins and the partition's own tree
+CLOCK_INSERTION_LIMIT           = 570
+CLOCK_SKEW_LIMIT                = 80
+CLOCK_PIN_SPREAD_LIMIT          = 30
+CLOCK_SEGMENT_LIMIT             = 385
+CLOCK_PARTITION_INSERTION_LIMIT = 185
+CLOCK_PARTITION_SKEW_LIMIT      = 50
+
 # Shift group of partitions 0 to 7, as in the top's constraints
 SHIFT_GROUPS    = 0 2 1 3 2 0 3 1
 
@@ -87,6 +97,23 @@ CORNER_ENV = \
   FLAT_PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(1)) \
   FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(1))
 
+CLOCK_ENV = \
+  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+  CLOCK_PIN_SPREAD_LIMIT=$(CLOCK_PIN_SPREAD_LIMIT) \
+  CLOCK_SEGMENT_LIMIT=$(CLOCK_SEGMENT_LIMIT) \
+  CLOCK_PARTITION_INSERTION_LIMIT=$(CLOCK_PARTITION_INSERTION_LIMIT) \
+  CLOCK_PARTITION_SKEW_LIMIT=$(CLOCK_PARTITION_SKEW_LIMIT)
+
+# Flat parasitics of one corner and the partition pins behind them
+CHECK_FLAT   = $(CHECK_OUT)/flat
+FLAT_SPEF    = $(CHECK_FLAT)/matcher_$(1).spef
+FLAT_PINS    = $(CHECK_FLAT)/matcher_$(1).pins
+FLAT_ENV     = FLAT_SPEF=$(call FLAT_SPEF,$(1)) FLAT_BOUNDARY=$(call FLAT_PINS,$(1))
+FLAT_SCRIPTS = scripts/flat_design.tcl scripts/spef_stitch.py
+STITCH_LEFS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(MACRO_LEFS) $(CHECK_PARTITION_LEF)
+
 # Prints the CHECK lines of the logs given, and fails on a CHECK FAIL, on a
 # run whose exit status is not 0 and on a run that printed no CHECK line.
 define CHECK_VERDICT
@@ -114,6 +141,8 @@ endef
 .PHONY: flat-timing clock-check shift-ir flat-timing-bad clock-check-bad shift-ir-bad \
         placed-estimates checks-force
 
+.PHONY: flat-annotation-bad clock-spread-bad floorplan-final floorplan-final-bad
+
 checks-force:
 
 # ----------------------------------------------------------------------------
@@ -134,6 +163,40 @@ $(CHECKS)/placed/matcher.spef: build/matcher/3_place.def scripts/placed_parasiti
 	  $(CHECK_ESTIMATE) scripts/placed_parasitics.tcl > $(@D)/matcher_estimate.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Flat parasitics
+# ----------------------------------------------------------------------------
+# Each net through a partition pin takes in the partition's port net behind
+# it, so that one SPEF covers the flat design. The layouts are not made
+# prerequisites, which would start their flow, so the recipe compares their
+# dates itself. MACRO_LEFS and PLATFORM_DIR are set after this file is read,
+# hence the doubled dollars.
+define FLAT_CORNER_RULES
+$(call FLAT_SPEF,$(1)): $(CHECK_INPUTS) scripts/spef_stitch.py checks-force
+	@mkdir -p $$(@D)
+	@if [ -s $$@ ] && [ $$@ -nt scripts/spef_stitch.py ] && ! find $(CHECK_TOP_SPEF_$(1)) $(CHECK_PARTITION_SPEF_$(1)) \
+	    $(CHECK_TOP_DEF) $(CHECK_PARTITION_DEF) $(CHECK_PARTITION_LEF) -newer $$@ | grep -q .; then \
+	  echo "$$@ is up to date"; \
+	else \
+	  echo "stitching $$@"; \
+	  python3 scripts/spef_stitch.py --top-spef $(CHECK_TOP_SPEF_$(1)) --partition-spef $(CHECK_PARTITION_SPEF_$(1)) \
+	    --top-def $(CHECK_TOP_DEF) --partition-def $(CHECK_PARTITION_DEF) $$(addprefix --lef ,$$(STITCH_LEFS)) \
+	    --out $$@ --boundary $(call FLAT_PINS,$(1)) > $$(@:.spef=.log) 2>&1 || { cat $$(@:.spef=.log); rm -f $$@; exit 1; }; \
+	fi
+
+$(CHECK_OUT)/flat_timing/%_$(1).log: $(call FLAT_SPEF,$(1)) $(FLAT_SCRIPTS) scripts/flat_timing.tcl checks-force
+	$$(call CHECK_RUN,$$(CHECK_ENV) $$(call CORNER_ENV,$(1)) $$(call FLAT_ENV,$(1)) \
+	  SIGNOFF_MODE=$$* CHECK_REPORTS=$$(@D) \
+	  CHECK_PROPAGATED=$$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$$(UNANNOTATED_LIMIT) \
+	  $$(CHECK_TIMER) scripts/flat_timing.tcl)
+
+$(CHECK_OUT)/clock_check/flat_%_$(1).log: $(call FLAT_SPEF,$(1)) $(FLAT_SCRIPTS) scripts/clock_check.tcl checks-force
+	$$(call CHECK_RUN,$$(CHECK_ENV) $$(call CORNER_ENV,$(1)) $$(call FLAT_ENV,$(1)) $$(CLOCK_ENV) \
+	  CLOCK_SCOPE=flat SIGNOFF_MODE=$$* CHECK_REPORTS=$$(@D) \
+	  $$(CHECK_TIMER) scripts/clock_check.tcl)
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call FLAT_CORNER_RULES,$(corner))))
+
+# ----------------------------------------------------------------------------
 # Flat timing, every mode at SS and FF
 # ----------------------------------------------------------------------------
 FLAT_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
@@ -142,91 +205,107 @@ FLAT_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 flat-timing: $(FLAT_RUNS)
 	@$(call CHECK_VERDICT,$(FLAT_RUNS))
 
-$(CHECK_OUT)/flat_timing/%.log: $(CHECK_INPUTS) scripts/flat_timing.tcl checks-force
-	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,$(lastword $(subst _, ,$*))) \
-	  SIGNOFF_MODE=$(firstword $(subst _, ,$*)) CHECK_REPORTS=$(@D) \
-	  CHECK_PROPAGATED=$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
-	  $(CHECK_TIMER) scripts/flat_timing.tcl)
-
 # The functional clock at 100 ps, which no path can meet
 flat-timing-bad: $(CHECK_OUT)/bad/flat_timing.log
 	@$(call EXPECT_FAIL,$<,flat_timing:func:SS:setup)
 
-$(CHECK_OUT)/bad/flat_timing.log: $(CHECK_INPUTS) scripts/flat_timing.tcl tests/cases/flat_timing_bad.tcl checks-force
-	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) SIGNOFF_MODE=func CHECK_REPORTS=$(@D) \
+$(CHECK_OUT)/bad/flat_timing.log: $(call FLAT_SPEF,SS) $(FLAT_SCRIPTS) scripts/flat_timing.tcl \
+                                  tests/cases/flat_timing_bad.tcl checks-force
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) $(call FLAT_ENV,SS) SIGNOFF_MODE=func CHECK_REPORTS=$(@D) \
 	  CHECK_PROPAGATED=$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	  CHECK_EDIT=tests/cases/flat_timing_bad.tcl $(CHECK_TIMER) scripts/flat_timing.tcl)
+
+# One boundary net left out of the flat parasitics, which must leave
+# exactly one driver unannotated
+flat-annotation-bad: $(CHECK_OUT)/bad/flat_annotation.log
+	@$(call EXPECT_FAIL,$<,flat_timing:func:SS:parasitics)
+	@grep -q '^CHECK FAIL flat_timing:func:SS:parasitics 1_unannotated ' $< || \
+	  { echo "not exactly one unannotated driver ($<)"; exit 1; }
+
+$(CHECK_OUT)/bad/flat_annotation.spef: $(call FLAT_SPEF,SS) tests/cases/flat_annotation_bad.tcl
+	mkdir -p $(@D)
+	tclsh tests/cases/flat_annotation_bad.tcl $< $@
+
+$(CHECK_OUT)/bad/flat_annotation.log: $(CHECK_OUT)/bad/flat_annotation.spef $(FLAT_SCRIPTS) \
+                                      scripts/flat_timing.tcl checks-force
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) SIGNOFF_MODE=func CHECK_REPORTS=$(@D) \
+	  FLAT_SPEF=$< FLAT_BOUNDARY=$(call FLAT_PINS,SS) \
+	  CHECK_PROPAGATED=$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
+	  $(CHECK_TIMER) scripts/flat_timing.tcl)
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew
 # ----------------------------------------------------------------------------
-CLOCK_RUNS = $(foreach scope,$(CHECK_SCOPES),$(foreach corner,$(CHECK_CORNERS),\
-               $(CHECK_OUT)/clock_check/$(scope)_$(corner).log))
+# The partition's tree is the same in every mode. The top's segment and the
+# flat design are judged clock by clock in each mode.
+CLOCK_RUNS = $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_check/partition_func_$(corner).log \
+               $(foreach scope,top flat,$(foreach mode,$(CHECK_MODES),\
+                 $(CHECK_OUT)/clock_check/$(scope)_$(mode)_$(corner).log)))
 
 clock-check: $(CLOCK_RUNS)
 	@$(call CHECK_VERDICT,$(CLOCK_RUNS))
 
-$(CHECK_OUT)/clock_check/%.log: $(CHECK_INPUTS) scripts/clock_check.tcl checks-force
-	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,$(lastword $(subst _, ,$*))) \
-	  CLOCK_SCOPE=$(firstword $(subst _, ,$*)) SIGNOFF_MODE=func CHECK_REPORTS=$(@D) \
+$(CHECK_OUT)/clock_check/partition_%.log: $(CHECK_INPUTS) scripts/clock_check.tcl checks-force
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,$(lastword $(subst _, ,$*))) $(CLOCK_ENV) \
+	  CLOCK_SCOPE=partition SIGNOFF_MODE=$(firstword $(subst _, ,$*)) CHECK_REPORTS=$(@D) \
+	  $(CHECK_TIMER) scripts/clock_check.tcl)
+
+$(CHECK_OUT)/clock_check/top_%.log: $(CHECK_INPUTS) scripts/clock_check.tcl checks-force
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,$(lastword $(subst _, ,$*))) $(CLOCK_ENV) \
+	  CLOCK_SCOPE=top SIGNOFF_MODE=$(firstword $(subst _, ,$*)) CHECK_REPORTS=$(@D) \
 	  $(CHECK_TIMER) scripts/clock_check.tcl)
 
 # Delay cells before the clock pin of the partition's latest flop
 clock-check-bad: $(CHECK_OUT)/bad/clock_check.log
-	@$(call EXPECT_FAIL,$<,clock_check:partition:SS:skew)
+	@$(call EXPECT_FAIL,$<,clock_check:partition:func:SS:clk:skew)
 	@edited=$$(sed -n 's/^delayed clock pin: //p' $<); \
 	  latest=$$(grep -m1 '^  latest' $< | awk '{print $$4}'); \
 	  echo "delayed $$edited, latest $$latest"; \
 	  test -n "$$edited" && test "$$edited" = "$$latest"
 
 $(CHECK_OUT)/bad/clock_check.log: $(CHECK_INPUTS) scripts/clock_check.tcl tests/cases/clock_check_bad.tcl checks-force
-	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) CLOCK_SCOPE=partition SIGNOFF_MODE=func \
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) $(CLOCK_ENV) CLOCK_SCOPE=partition SIGNOFF_MODE=func \
 	  CHECK_REPORTS=$(@D) CHECK_EDIT=tests/cases/clock_check_bad.tcl $(CHECK_TIMER) scripts/clock_check.tcl)
 
+# In shift, delay cells before partition 1's clock pin at the top, which
+# must spread group 2's two pins beyond the limit
+clock-spread-bad: $(CHECK_OUT)/bad/clock_spread.log
+	@$(call EXPECT_FAIL,$<,clock_check:top:shift:SS:test_clk_2:spread)
+
+$(CHECK_OUT)/bad/clock_spread.log: $(CHECK_INPUTS) scripts/clock_check.tcl tests/cases/clock_spread_bad.tcl checks-force
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) $(CLOCK_ENV) CLOCK_SCOPE=top SIGNOFF_MODE=shift \
+	  CHECK_REPORTS=$(@D) CHECK_EDIT=tests/cases/clock_spread_bad.tcl $(CHECK_TIMER) scripts/clock_check.tcl)
+
 # ----------------------------------------------------------------------------
-# Shift drop
+# Floorplan figures of the routed levels
 # ----------------------------------------------------------------------------
-# The top's M7 straps give the partition its sources, and the partition's
-# shift power gives each copy its current at the top, so the three runs
-# follow one another.
-IR_OUT  = $(CHECK_OUT)/shift_ir
-IR_RUNS = $(IR_OUT)/landing.log $(IR_OUT)/partition.log $(IR_OUT)/top.log
+# The floorplan check on the final DEFs, with fill cells left out of the
+# utilization and the cell counts
+FLOORPLAN_OUT  = $(CHECK_OUT)/floorplan
+FLOORPLAN_RUNS = $(FLOORPLAN_OUT)/partition.log $(FLOORPLAN_OUT)/top.log
 
-IR_ENV = \
-  $(CHECK_ENV) $(call CORNER_ENV,TT) \
-  SIGNOFF_MODE=shift \
-  IR_VDD=$(IR_VDD) \
-  IR_WINDOW=$(IR_WINDOW) \
-  IR_COLUMNS="$(IR_COLUMNS)" \
-  UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
-  IR_RESULTS=$(IR_OUT) \
-  IR_LANDING=$(IR_OUT)/landing.txt \
-  IR_PARTITION_POWER=$(IR_OUT)/partition_power.txt \
-  IR_SOURCES=$(CHECK_BUMPS)
+floorplan-final: $(FLOORPLAN_RUNS)
+	@$(call CHECK_VERDICT,$(FLOORPLAN_RUNS))
 
-shift-ir: $(IR_RUNS)
-	@$(call CHECK_VERDICT,$(IR_RUNS))
+$(FLOORPLAN_OUT)/partition.log: $(CHECK_INPUTS) scripts/check_floorplan.tcl checks-force
+	$(call CHECK_RUN,CHECK_LEVEL=partition CHECK_DEF=$(CHECK_PARTITION_DEF) $(FLOORPLAN_CHECK))
 
-$(IR_OUT)/landing.log: scripts/shift_ir.tcl checks-force
-	$(call CHECK_RUN,$(IR_ENV) IR_LEVEL=landing IR_DEF=$(CHECK_TOP_DEF) $(CHECK_POWER) scripts/shift_ir.tcl)
+$(FLOORPLAN_OUT)/top.log: $(CHECK_INPUTS) scripts/check_floorplan.tcl checks-force
+	$(call CHECK_RUN,CHECK_LEVEL=top CHECK_DEF=$(CHECK_TOP_DEF) $(FLOORPLAN_CHECK))
 
-$(IR_OUT)/partition.log: $(IR_OUT)/landing.log $(CHECK_INPUTS)
-	$(call CHECK_RUN,$(IR_ENV) IR_LEVEL=partition IR_DEF=$(CHECK_PARTITION_DEF) \
-	  IR_SPEF=$(CHECK_PARTITION_SPEF_TT) IR_LIMIT=$(IR_PARTITION_LIMIT) $(CHECK_POWER) scripts/shift_ir.tcl)
+# The final top with an unmirrored partition and a wide channel
+floorplan-final-bad: $(CHECK_OUT)/bad/floorplan_top.log
+	@$(call EXPECT_FAIL,$<,top:orientation)
+	@$(call EXPECT_FAIL,$<,top:channels)
 
-$(IR_OUT)/top.log: $(IR_OUT)/partition.log $(CHECK_INPUTS)
-	$(call CHECK_RUN,$(IR_ENV) IR_LEVEL=top IR_DEF=$(CHECK_TOP_DEF) \
-	  IR_SPEF=$(CHECK_TOP_SPEF_TT) IR_LIMIT=$(IR_TOP_LIMIT) $(CHECK_POWER) scripts/shift_ir.tcl)
+$(CHECK_OUT)/bad/floorplan_top.log: $(CHECK_INPUTS) scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl checks-force
+	$(call CHECK_RUN,CHECK_LEVEL=top CHECK_DEF=$(CHECK_TOP_DEF) CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+	  $(FLOORPLAN_CHECK))
 
-# The partition's M5 straps of VDD over its east half taken out, on the
-# first column's landing only
-shift-ir-bad: $(CHECK_OUT)/bad/shift_ir.log
-	@$(call EXPECT_FAIL,$<,shift_ir:partition:column_0:VDD)
-
-$(CHECK_OUT)/bad/shift_ir.log: $(IR_OUT)/landing.log $(CHECK_INPUTS) tests/cases/shift_ir_bad.tcl checks-force
-	$(call CHECK_RUN,$(IR_ENV) IR_LEVEL=partition IR_DEF=$(CHECK_PARTITION_DEF) IR_COLUMNS=0 \
-	  IR_RESULTS=$(@D) IR_SPEF=$(CHECK_PARTITION_SPEF_TT) IR_LIMIT=$(IR_PARTITION_LIMIT) \
-	  CHECK_EDIT=tests/cases/shift_ir_bad.tcl $(CHECK_POWER) scripts/shift_ir.tcl)
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+include scripts/ir.mk
 
 # ----------------------------------------------------------------------------
 # Failing cases

@@ -33,76 +33,48 @@ proc picoseconds {seconds} {
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-# ----------------------------------------------------------------------------
-# Netlists
-# ----------------------------------------------------------------------------
-# Both levels are linked with their hierarchy kept, because each partition
-# copy takes its own parasitics through its instance path.
-source $::env(FLOW_DIR)/setup.tcl
-read_verilog [require $::env(FLAT_PARTITION_NETLIST)]
-read_verilog [require $::env(FLAT_TOP_NETLIST)]
-link_design -hier matcher
-
-set partitions [lsort -dictionary [lmap cell [get_cells -hier *u_partition] { get_full_name $cell }]]
-if {[llength $partitions] != 8} {
-  verdict 0 partitions [llength $partitions] 8
-  exit 1
-}
+source scripts/flat_design.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-set partition_spef [require $::env(FLAT_PARTITION_SPEF)]
-read_spef [require $::env(FLAT_TOP_SPEF)]
-foreach partition $partitions {
-  read_spef -path $partition $partition_spef
+# Every driver with a net must have its parasitic network, with every load
+# on it. An output pin without a net has nothing to annotate and is listed
+# apart.
+set annotation $reports/parasitics_${mode}_$corner.rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set report [open $annotation]
+set section none
+set counts [dict create]
+set unannotated {}
+set floating {}
+while {[gets $report line] >= 0} {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    dict set counts drivers $count
+    set section drivers
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    dict set counts loads $count
+    set section loads
+  } elseif {$section eq "drivers" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+      lappend floating $name
+    } else {
+      lappend unannotated $name
+    }
+  }
 }
-
-# Drivers that no file covers, listed for the owner of each level
-report_parasitic_annotation -report_unannotated > $reports/parasitics_${mode}_$corner.rpt
-set annotation [exec head -1 $reports/parasitics_${mode}_$corner.rpt]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+close $report
+if {[dict size $counts] != 2 || [dict get $counts drivers] != [llength $unannotated] + [llength $floating]} {
   verdict 0 parasitics unreadable_report drivers
   exit 1
 }
-verdict [expr {$unannotated <= $::env(UNANNOTATED_LIMIT)}] parasitics \
-  ${unannotated}_unannotated <=$::env(UNANNOTATED_LIMIT)
-
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-# After the tree, the port budgets follow the mean clock arrival
-set propagated [expr {[info exists ::env(CHECK_PROPAGATED)] && $::env(CHECK_PROPAGATED) eq "1"}]
-if {$propagated} {
-  set ::clock_tree_built 1
-}
-read_sdc [require $::env(TOP_SDC)]
-if {$propagated} {
-  set_propagated_clock [all_clocks]
-}
-
-# The top's constraints stop test_clk_0 at the clock pin of each partition
-# outside group 0. Flat, that pin is hierarchical and the stop is dropped,
-# so it is set again on the tap mux output that drives the pin.
-if {$mode eq "shift"} {
-  set index 0
-  foreach group $::env(SHIFT_GROUPS) {
-    if {$group != 0} {
-      set clock_net [get_nets -of_objects [get_pins "g_partition\\\[$index\\\].u_partition/clk"]]
-      set driver    {}
-      foreach pin [get_pins -of_objects $clock_net -filter "direction == output"] {
-        if {![get_property $pin is_hierarchical]} {
-          lappend driver $pin
-        }
-      }
-      if {[llength $driver] != 1} {
-        verdict 0 shift_stop:$index "[llength $driver]_drivers" 1
-        exit 1
-      }
-      set_sense -type clock -stop_propagation -clocks [get_clocks test_clk_0] $driver
-    }
-    incr index
-  }
+set limit $::env(UNANNOTATED_LIMIT)
+verdict [expr {[llength $unannotated] <= $limit}] parasitics [llength $unannotated]_unannotated <=$limit
+verdict [expr {[dict get $counts loads] <= $limit}] parasitic_loads [dict get $counts loads]_partially_unannotated <=$limit
+puts "FIGURE $label:outputs_without_net [llength $floating]"
+foreach name [lrange $unannotated 0 9] {
+  puts "  unannotated  $name"
 }
 
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
@@ -123,21 +95,39 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $
 report_checks -path_delay min -group_path_count 10 -format end > $reports/hold_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 5 >> $reports/hold_${mode}_$corner.rpt
 
+# Worst path of each side, one line each
+set summary [open $reports/worst_${mode}_$corner.rpt w]
+foreach side {max min} name {setup hold} {
+  set found  [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  set ranked [lsort -real -index 0 [lmap path $found { list [get_property $path slack] $path }]]
+  if {![llength $ranked]} {
+    puts $summary "$name: no paths"
+    continue
+  }
+  set path [lindex $ranked 0 1]
+  set line [format "%-5s %s %s slack %.1f ps from %s to %s" $name $mode $corner [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $summary $line
+  puts $line
+}
+close $summary
+
 # ----------------------------------------------------------------------------
 # Partition boundary
 # ----------------------------------------------------------------------------
-# Paths through any signal pin of a partition copy, the clock pin apart
-set boundary {}
-foreach partition $partitions {
-  foreach pin [get_pins -of_objects [get_cells -hier $partition]] {
-    if {[get_name $pin] ne "clk"} {
-      lappend boundary $pin
+# Paths through any signal pin of a partition copy, the clock pin apart.
+# The partition's own pins on each pin's net stand for it.
+set boundary_pins {}
+dict for {instance ports} $boundary {
+  dict for {port pins} $ports {
+    if {$port ne "clk"} {
+      lappend boundary_pins {*}$pins
     }
   }
 }
 
 proc boundary_paths {side file} {
-  set found [find_timing_paths -through $::boundary -path_delay $side \
+  set found [find_timing_paths -through $::boundary_pins -path_delay $side \
                -group_path_count 10 -endpoint_path_count 1]
   set ranked [lsort -real -index 0 [lmap path $found { list [get_property $path slack] $path }]]
   set paths  [lmap entry [lrange $ranked 0 9] { lindex $entry 1 }]
