@@ -35,9 +35,32 @@ proc extract {spef} {
   write_spef $spef
   read_spef $spef
 }
+# The mux selects are static, but their long nets are held to the slew
+# limit: the select buffers and the gate ahead of them take their SLVT twin
+# (select_1's input read 323 ps against 320 at sign-off in RVT).
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match select_* [$inst getName]]} {
+    continue
+  }
+  set cells [list $inst]
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  foreach cell $cells {
+    set twin [regsub {_(R|L)$} [[$cell getMaster] getName] _SL]
+    if {$twin ne [[$cell getMaster] getName]} {
+      $cell swapMaster [[ord::get_db] findMaster $twin]
+    }
+  }
+}
 extract $results/6_final.spef
 puts [format "final: setup WNS %.1f ps before threshold swaps" [worst_slack -max]]
-repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $::env(TOP_SETUP_MARGIN)
+# Sign-off read the match_ready port path 13 ps worse than the flow does,
+# so the swaps aim a wider margin than repair at the tree.
+repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $::env(TOP_FINAL_SETUP_MARGIN)
 extract $results/6_final.spef
 puts [format "final: setup WNS %.1f ps, hold WNS %.1f ps at %s" [worst_slack -max] [worst_slack -min] $corner]
 
