@@ -52,7 +52,10 @@ foreach inst [$block getInsts] {
   foreach cell $cells {
     set twin [regsub {_(R|L)$} [[$cell getMaster] getName] _SL]
     if {$twin ne [[$cell getMaster] getName]} {
+      set kept [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
       $cell swapMaster [[ord::get_db] findMaster $twin]
+      $cell setDoNotTouch $kept
     }
   }
 }
