@@ -18,23 +18,33 @@ proc verdict {ok name text} {
 }
 
 # The pin's net and the port's net are one, or meet at a single buffer
+# A port joins a pin through buffers alone: the port buffer, and on the
+# routed layout the hold buffers that repair put on some scan links
 proc joined_by_buffer {pin_net port_net} {
   if {$pin_net eq "NULL" || $port_net eq "NULL"} {
     return 0
   }
-  if {$pin_net eq $port_net} {
-    return 1
-  }
-  foreach iterm [$pin_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![string match BUF* [$master getName]]} {
-      continue
-    }
-    foreach other [[$iterm getInst] getITerms] {
-      if {[$other getNet] eq $port_net} {
+  set nets [list $pin_net]
+  for {set depth 0} {$depth <= 8} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq $port_net} {
         return 1
       }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && $other_net ne $net && [$other getSigType] eq "SIGNAL"} {
+            lappend next $other_net
+          }
+        }
+      }
     }
+    set nets [lsort -unique $next]
   }
   return 0
 }
