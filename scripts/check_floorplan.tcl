@@ -342,7 +342,7 @@ if {$level eq "top"} {
     }
   }
   verdict [expr {![llength $wrong] && [dict size $partitions] == 8}] pins/partition_chains \
-    "scan ports 0 to 31 on the die edge facing their partition's pins, one buffer between[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 4]" : ""}]"
+    "scan ports 0 to 31 on the die edge facing their partition's pins, buffers alone between[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 4]" : ""}]"
 
   set layers [setting TOP_SIGNAL_LAYERS]
   verdict [expr {[top_layer $layers] eq "M7"}] layer_setting "signal layers $layers (top M7; M8 and M9 carry power)"
