@@ -176,12 +176,11 @@ R7    On the routed netlists the bench's        minor     The interface specific
 ====  ========================================  ========  ======================================  ==========================
 
 All findings have a fix. The layout findings were checked on the routed
-databases of both levels (runs 005 and 006). S6: sign-off slack in shift
-and capture passes at SS and FF at the top. S7: flat timing in func holds
-setup and hold at SS and FF, though it reads about 930 drivers without
-parasitics; insertion at every flop is 594.3 ps against 595 ps and skew
-82.6 ps against 100 ps. S8: global routing of the top ends with 4 tracks
-over capacity, none between columns 0 and 1. S9: the partition's tree takes
-220.6 ps against 270 ps, but the top's segment to the partition pins takes
-405 to 414 ps against the plan's 300 ps, because the root and tap muxes
-take about 125 ps; the total meets the requirement with 0.7 ps to spare.
+databases of both levels of release 1.0 (run 009). S6: sign-off slack in
+shift and capture passes at SS and FF at both levels. S7: flat timing with
+every driver annotated holds setup and hold in func at SS and FF and in
+shift at SS; insertion at every flop is 570.8 to 585.1 ps against the
+requirement's 595 ps (the specification's 570 ps is missed) and skew 44.9
+to 59.5 ps. S8: global routing of the top ends with 2 tracks over
+capacity. S9: the partition's tree takes 183 ps from its pin and the top's
+segment 379 to 393 ps, against the re-derived 185 and 385 ps.

@@ -120,50 +120,21 @@ include SRAM power are estimates, because the SRAM models are abstract.
 =========================================  ======  ===============================  ====================
 Figure                                     Limit   Result                           Run
 =========================================  ======  ===============================  ====================
-Power of one partition, workload                   21.6 mW, of which 14.2 mW in     ``p_full5``
+Power of one partition, workload                   21.6 mW, of which 14.2 mW in     release, partition
                                                    the SRAMs (estimate)
-Power of the top's own cells, workload             8.8 mW                           ``t_full3``
-Drop in a partition, workload              0.48%   0.27% (1.90 mV)                  ``p_full5``
-Drop at the top, workload                  1.92%   1.03% (7.19 mV)                  ``t_full3``
-Drop in a partition, shift                 0.6%    0.53 to 0.67%, above the limit   ``make shift-ir``
-                                                   at six of eight column landings
-Drop at the top, shift, group 0            2.4%    2.58% (VDD) and 2.54% (VSS),     ``make shift-ir``
-                                                   above the limit
-Drop at the top, shift, groups 1 to 3      2.4%    1.29 to 1.78%                    ``make shift-ir``
+Drop in a partition, workload              0.48%   0.27% (1.90 mV)                  release, partition
+Drop at the top's own cells, workload      1.92%   1.29% (9.01 mV)                           release, top
+Both levels added, shift, worst group      3%      2.31% (VSS, group 0)             ``make ir``, layouts
+                                                                                    of ``64ee8bf``
+Both levels added, workload x 1.25         3%      1.78%                            ``make ir``, layouts
+                                                                                    of ``64ee8bf``
 =========================================  ======  ===============================  ====================
 
-The sign-off runs ``p_full5`` and ``t_full3`` are whole runs of the
-sign-off command on the final layouts, and their results stand in
-``build/signoff``. The top's workload run counts the top's own cells only.
-The shift figures come from the project's drop check on the same layouts,
-with its results in ``build/checks/final/shift_ir``.
-
-5 Clocks
-========
-
-5.1 Clock pins
---------------
-
-The clock inputs are listed in the table below. The core clock enters at
-the southwest corner, next to the chip's clock generator, and the test
-clocks beside it.
-
-===================================  =========  ==============================================
-Pin                                  Period     Source
-===================================  =========  ==============================================
-``core_clk``                         1.0 ns     Chip clock generator
-``fabric_clk``                       2.5 ns     AHB clock, asynchronous to ``core_clk``
-``test_clk_0``                       5.0 ns     Test clock controller, shift group 0 and
-                                                capture
-``test_clk_1`` to ``test_clk_3``     5.0 ns     Test clock controller, shift groups 1 to 3
-===================================  =========  ==============================================
-
-The block's timing allows 30 ps of setup and 8 ps of hold uncertainty on
-the core and test clocks, and 75 ps on the fabric clock. Jitter and the
-chip's skew at the clock pins must fit inside these figures.
-
-5.2 Insertion delay and skew
-----------------------------
+The release runs are the whole sign-off runs of the release build
+(``build/signoff``). The top's workload run counts the top's own cells
+only. The figures with both levels added come from the project's drop check
+on the layouts of commit ``64ee8bf``; it was not run on the release
+layouts.
 
 The requirement is an insertion delay of at most 595 ps from ``core_clk``
 to every flop and a skew of at most 100 ps, at SS. The Liberty view of the
@@ -175,15 +146,16 @@ extracted wires).
 ===========================================  ==================  ==================
 Figure                                       SS                  FF
 ===========================================  ==================  ==================
-Insertion delay to every flop, flat          511.7 to 594.3 ps   357.3 to 418.2 ps
-Skew over every flop, flat                   82.6 ps             60.9 ps
-``core_clk`` to the partition ``clk`` pins   396.8 to 408.1 ps   283.4 to 294.4 ps
-Partition ``clk`` pin to its flops           186.8 to 220.6 ps   113.2 to 135.6 ps
-Skew inside a partition                      33.8 ps             22.4 ps
+Insertion delay to every flop, flat, func    581.6 ps            404.8 ps
+Insertion delay, capture and shift, flat     570.8 to 585.1 ps   .
+Skew over every flop, flat                   44.9 to 59.5 ps     39.5 ps (func)
+``core_clk`` to the partition ``clk`` pins   386.0 to 390.0 ps   285.2 to 289.5 ps
+Partition ``clk`` pin to its flops           183 ps (flat)       .
 ===========================================  ==================  ==================
 
-On these layouts the insertion delay meets its limit with 0.7 ps to
-spare, and any growth of the top's clock trunk breaks it.
+On the release layouts the insertion delay meets the requirement's 595 ps
+with at least 10 ps to spare and misses the specification's 570 ps by up to
+15 ps; skew meets 80 ps in every mode.
 
 6 Test clock controller
 =======================
@@ -391,24 +363,11 @@ hand-off. The sign-off runs named are whole runs of the sign-off command.
 ======================================  =====================================================
 Item                                    Figure and cause
 ======================================  =====================================================
-``test_modes`` on both netlists         The test expects table writes to run while
-                                        ``scan_en`` is high, which holds for the RTL but not
-                                        for the routed netlists, whose flops shift. The
-                                        synthesized netlists pass.
-Top clock segment, SS                   ``core_clk`` to the partition pins takes up to
-                                        408.1 ps against the plan's 300 ps (section 5.2).
-                                        Insertion at every flop meets its limit.
-Flat timing parasitics                  About 927 drivers have no parasitics, the
-                                        partitions' port buffers among them. Setup and hold
-                                        pass in every mode at SS and FF apart from that item.
-Shift drop in a partition               0.53 to 0.67% against 0.6% at six of eight column
-                                        landings
-Shift drop at the top, group 0          2.58% (VDD) and 2.54% (VSS) against 2.4%. The top
-                                        step also reads 10 drivers without parasitics.
-Top DRC, rule V4.S.1-2-3                4 markers in the 429 of 2,145 windows checked
-                                        (``t_full3``), where top V4 vias on partition pins
-                                        stand under 33 nm from the partition's own vias
-Partition verdict at the top            The partition's run ``p_full5`` ends OPEN because of
-                                        its netlist simulation item, so no passing run of its
-                                        own judges its GDS
+Top mutants                             25 of 30 caught (83.3%) against 85%; the survivors
+                                        need bench tests
+Insertion delay, SS                     570.8 to 585.1 ps at every flop against the
+                                        specification's 570 ps; the requirement's 595 ps is
+                                        met
+Partition clock check                   Its own check still counts the constraints' port
+                                        driver (220.6 against 185 ps)
 ======================================  =====================================================

@@ -29,9 +29,11 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 006  matcher          final     +5.9   0.0    +5.2      4          93     209,952.0   35,283  top routed (t_full1)
 005  match_partition  final     +17.4  0.0    +8.4      0          0      23,219.8    28,662  final partition (p_full5)
 006  matcher          final     +35.7  0.0    +10.9     4          4      209,952.0   39,061  final top, ECO (t_full3)
+009  match_partition  final     +17.4  0.0    +8.4      0          0      23,219.8    28,662  release 1.0, SIGNOFF PASS
+009  matcher          final     +20.7  0.0    +12.9     2          0      209,952.0   38,299  release 1.0, SIGNOFF OPEN
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
-Run 004 (mutants, no layout) caught 19 of 30 mutants over all modules and
+Run 008 (top clock trials in a scratch copy) is recorded apart. Run 004 (mutants, no layout) caught 19 of 30 mutants over all modules and
 18 of 20 in control logic. Run 007 declares the RTL freeze. Final-stage rows give sign-off's figures: setup
 at SS and hold at FF with extracted wires, and placed cells without fill.
 

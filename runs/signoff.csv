@@ -38,17 +38,17 @@ matcher,bench_pace_single_words_cycles_per_event,16
 matcher,bench_rated_cycles_per_event,16
 matcher,bench_repeats_cycles_per_event,6.826
 matcher,bench_table_order_cycles_per_event,7.868
-matcher,cell_area_um2,4975.31
+matcher,cell_area_um2,4881.5
 matcher,core_area_um2,209952
 matcher,die_area_um2,209952
 matcher,excepted_endpoints,1086
 matcher,exceptions,14
-matcher,hold_slack_ns,0.010872
+matcher,hold_slack_ns,0.012905
 matcher,lane_cycles_per_event,64
 matcher,max_delays_ns,6
 matcher,period_ns,1
-matcher,power_mw,8.8345
-matcher,setup_slack_ns,0.035682
+matcher,power_mw,181.627
+matcher,setup_slack_ns,0.020749
 matcher,synth_cells,23196
 matcher,timed_endpoints,28239
-matcher,wire_length_um,434164
+matcher,wire_length_um,433410

@@ -17,68 +17,69 @@ shift clocks, capture).
 
 ![Routed top level: eight partitions in two rows, the north row mirrored, the spine between them](doc/images/matcher_routed.png)
 
-The picture shows the routed top (run 006), drawn by `make picture-top`
-from `build/matcher/6_final.def`.
+The picture shows the routed top of the release build, drawn by `make
+picture-top` from `build/matcher/6_final.def`. A picture of one routed
+partition is in `doc/images/match_partition_routed.png` (`make picture-doc`).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at 1.0 GHz.
-The last whole sign-off runs, on the layouts of commit `64ee8bf`, are
-`p_full5` (partition) and `t_full3` (top) in `build/signoff/`; their
-verdicts and misses are listed below and in `signoff/pending`. The RTL is
-frozen at commit `bd7876f` (run 007). Figures below come from those two
-runs unless another run is named (records in `runs/`).
+Release 1.0. The partition is **signed off** (SIGNOFF PASS); the top is
+**not signed off**: its whole run ends in SIGNOFF OPEN with the misses listed
+in `signoff/pending`. The figures below come from the release build: a
+clean clone with an empty build folder, both levels built from RTL to GDS
+by the flow of commit `184da1c`, and the whole sign-off runs
+`build/signoff/match_partition` and `build/signoff/matcher` of that build,
+then the project's own checks on its layouts (record in
+`runs/009_release.rst`). Later commits change only checks, documents and
+the pending list. The RTL is frozen at commit `bd7876f` (run 007).
 
 Targets of the specification against measured results are listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, all modes | partition +17.4 ps, top +35.7 ps | p_full5, t_full3 |
-| Hold, all modes | no violation at FF | partition +8.4 ps, top +10.9 ps | p_full5, t_full3 |
-| Throughput, rated case | one event per 64/LANES cycles | 16.0 cycles per event at LANES = 4 (lanes x cycles = 64) | bench `workload`, `rated_pace` |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, all modes | partition +17.4 ps, top +20.7 ps; flat +1.6 ps (func SS) | sign-off, `make flat-timing` |
+| Hold, all modes | no violation at SS and FF | partition +8.4 ps, top +12.9 ps; flat +24.4 ps func SS, +10.1 ps func FF, +24.4 ps shift SS | sign-off, `make flat-timing` |
+| Throughput, rated case | one event per 64/LANES cycles | 16.0 cycles per event at LANES = 4 | bench `workload`, `rated_pace` |
 | First match latency | at most 24 cycles | 24 cycles (no margin) | bench `latency` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (93.3%), 17 of 20 (85%); top 26 of 30 (86.7%), 20 of 20 | p_full5, t_full3 |
-| Coverage | 90% of lines and branches | 100% at both levels, no exclusion; sign-off's coverage passes | `make coverage-check` |
-| Partition size | about 25,000 cells (limit 50,000) | 24,999 synthesized, 28,662 placed | p_full5 |
-| Top size | about 17,000 cells (limit 34,000) | 23,276 synthesized, 39,061 placed | t_full3 |
-| Partition outline | 53%, near-square | 150.876 x 153.900 um die, 54.0% utilization | p_full5 |
-| Top outline | 2:1, channels at most 12 um | 648.000 x 324.000 um, channels 2.16 to 11.88 um | floorplan check |
-| SLVT share | at most 32% of cells | partition 4.8%, top 6.3% at placement | floorplan check |
-| Insertion delay, skew | at most 595 ps, 100 ps at every flop | 594.3 ps, 82.6 ps (flat, SS) | `make clock-check` |
-| Top clock segment | 300 ps to each partition pin (plan) | 404 to 414 ps: miss | `make clock-check` |
-| Static IR drop, workload | 0.48% partition, 1.92% top | partition 0.27%, top 1.03% | p_full5, t_full3 |
-| Static IR drop, shift | 0.6% partition, 2.4% top | partition 0.53 to 0.67%, top group 0 2.58%: misses | `make shift-ir` |
-| DRC, LVS, routing | clean | partition clean; top 4 V4 spacing markers in 429 of 2,145 windows (listed), LVS and routing clean | p_full5, t_full3 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 17 of 20; top 25 of 30 (83.3%, listed), 20 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 100% at both levels, no exclusion | sign-off |
+| Partition size | about 25,000 cells (limit 50,000) | 24,999 synthesized, 28,662 placed | sign-off |
+| Top size | about 17,000 cells (limit 34,000) | 23,196 synthesized, 38,299 placed | sign-off |
+| Outlines | partition near-square at 53%, at most 23,650 um2; top 2:1, at most 210,500 um2, channels at most 12 um | 150.876 x 153.900 um (23,219.8 um2), 54.0%; 648.000 x 324.000 um (209,952 um2), channels 7.236 to 11.556 um | `make floorplan-final` |
+| SLVT share | at most 32% of cells | partition 5.6%, top 10.7% (final layouts) | `make floorplan-final` |
+| Insertion delay | at most 570 ps (requirement 595) at every flop, every mode | 581.6 ps func, 582.1 capture, 570.8 to 585.1 shift: miss (listed) | `make clock-check` |
+| Skew | at most 80 ps (requirement 100) at every flop | 44.9 to 59.5 ps | `make clock-check` |
+| Top clock segment | 385 ps, pins of one clock within 30 ps | 379 to 393 ps, within 0.4 to 22.4 ps | `make clock-check` |
+| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | 2.31% shift, 1.78% workload, on the layouts of `64ee8bf`; not run on the release layouts (listed) | `make ir` |
+| Static IR, sign-off | 0.48% partition, 1.92% top (workload) | partition 0.27%, top 1.29% (9.01 mV) | sign-off |
+| DRC, LVS, routing | clean | both levels clean in the windows that sign-off samples (the top's four V4 markers are gone), LVS and routing clean | sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification and review table; the RTL of both levels, frozen;
-the reference model and the self-checking bench (twelve runs holding
-twenty-one tests); constraints for the three modes of both levels;
-synthesis, floorplan, grid, scan, clock trees, routing, extraction, GDS and
-hand-off views of both levels (`make handoff`); the project's own checks
-(floorplan, flat timing, clock insertion and skew, shift IR, shift
-simulation through all 37 chains, four-state reset run, coverage), each
-with a failing case; `make signoff`; CI.
+the reference model and the self-checking bench; constraints for the three
+modes of both levels; synthesis, floorplan, grid, scan, clock trees,
+routing, the ECO stage, extraction, GDS and hand-off views of both levels
+(`make handoff`, with a manifest); the partition's sign-off (SIGNOFF PASS);
+the project's own checks (floorplan on the final layouts, flat timing with
+every driver annotated, clock insertion and skew in every mode, static drop
+of both levels added, the shift simulation through all 37 chains with each
+test clock stopped in turn, the four-state reset run, coverage), each with
+a failing case; `make signoff`; CI.
 
-Open:
+Open (details and figures in `signoff/pending`):
 
-- the whole runs `p_full5` and `t_full3` end in SIGNOFF OPEN (26 checks pass, gatesim listed) and SIGNOFF FAIL (26 checks pass; drc and levels fail and are listed, gatesim listed);
-  the misses that they list are in `signoff/pending`;
-- test_modes expects table writes to run while scan_en is high, which holds
-  for the RTL only: on the routed netlists the flops shift, and gatesim
-  fails that run at both levels;
-- the top's clock segment to the partition pins takes 404 to 414 ps
-  against the plan's 300 ps (the root and tap muxes take about 125 ps);
-  insertion at every flop meets the 595 ps requirement with 0.7 ps to
-  spare, so any growth of the trunk breaks it;
-- static IR in shift (one group at half activity over 1.25 ns) misses its
-  limits: 0.53 to 0.67% against 0.6% in the partition, 2.58% against 2.4%
-  for group 0 at the top;
-- flat timing reads about 927 drivers without parasitics (the partitions'
-  port buffers among them) and fails on that item; its setup and hold pass
-  in every mode at SS and FF, the func SS run on the final layout and the
-  others on the layout before the last partition change;
+- top mutants: 25 of 30 in the release draw, against 85%; the survivors
+  need bench tests (one, the per-group test clock choice, shows only on the
+  scan chains, where the shift simulation catches it);
+- insertion at every flop misses the specification's 570 ps by up to 15 ps
+  in every mode (the requirement's 595 ps is met); the pin buffers that
+  sign-off asks for and the partition's 183 ps tree leave no room;
+- the partition's own clock check still counts its constraints' port
+  driver (220.6 ps against 185);
+- the ECO stage put 6,287 hold buffers on the routed top in shift at FF
+  (9,915 hold buffers in all, 10,406 before): the test trunks' balance at
+  global route decides that count, and it is not yet understood;
 - events whose repeats across partitions exceed 32 partition beats run
   below the rated rate (specification, section 3.4);
 - the latency case meets its limit with no margin (24 of 24 cycles).
@@ -96,15 +97,18 @@ placed levels, the shift simulation through every chain and the four-state
 reset run on the final netlists, coverage, and the failing case of each
 own check that has one there. `make signoff` rebuilds both levels to GDS,
 runs a whole sign-off of each and then every own check, including flat
-timing, the clock check and shift IR. Other targets: `make gds`, `views`,
-`gds-top`, `views-top`, `handoff`, `picture-top`.
+timing, the clock check, the floorplan on the final layouts and the static
+drop of both levels (`make ir`, whose workload case reads the sign-off
+runs' power). Other targets: `make gds`, `views`, `gds-top`, `views-top`,
+`handoff`, `picture-top`, `picture-doc`, `ir-maps`.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off (only SIGNOFF PASS is signed off), the ASAP7 platform
 of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
-Verilator and the synthesis, layout, simulation and equivalence tools named
-in `tools/README.rst`, which also gives their versions and which tool runs
-each step.
+Verilator, Python 3 with matplotlib (drop maps), ImageMagick (the README
+picture's palette) and the synthesis, layout, simulation and equivalence
+tools named in `tools/README.rst`, which also gives their versions and
+which tool runs each step.
 
 ## Layout of the repository
 
