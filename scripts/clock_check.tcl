@@ -111,7 +111,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # another clock of the mode also reaches cannot be measured for one clock
 # and is counted apart.
 proc insertion {pin clock} {
-  set names [lmap other [get_property $pin clocks] { get_name $other }]
+  set names [lsort -unique [lmap other [get_property $pin clocks] { get_name $other }]]
   if {[get_name $clock] ni $names} {
     return unclocked
   }
