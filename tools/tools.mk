@@ -26,6 +26,10 @@ EQUIV_REFERENCE = gatesyn ref --top $(2) --remove-port scan_out $(foreach lib,$(
 # Scripts of OpenROAD commands, one session each
 PNR            = laypnr -threads $(THREADS) -no_splash -exit
 
+# Layout steps that use the router's own commands, sourced by the layout
+# scripts of both levels
+LAYOUT_HOOKS   = tools/layout_hooks.tcl
+
 # OpenROAD itself, which reads DEF only, for pictures
 OPENROAD       = openroad -no_splash -exit
 
