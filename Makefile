@@ -79,9 +79,10 @@ PARTITION_ENV = \
   $(foreach name,$(PARTITION_SETTINGS),$(name)="$($(name))") \
   FLOW_DIR=$(FLOW) \
   BUILD_DIR=$(PARTITION) \
-  PARTITION_SDC=$(PARTITION_SDC)
+  PARTITION_SDC=$(PARTITION_SDC) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-PARTITION_FLOW = $(FLOW)/setup.tcl $(FLOW)/settings.mk $(PARTITION_SDC) tools/tools.mk
+PARTITION_FLOW = $(FLOW)/setup.tcl $(FLOW)/settings.mk $(PARTITION_SDC) tools/tools.mk $(LAYOUT_HOOKS)
 
 # Partition views for the top, once they exist
 VIEWS          = $(PARTITION)/views

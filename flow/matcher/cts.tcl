@@ -437,9 +437,9 @@ if {$::env(TOP_TRUNK_WIDTH) ne ""} {
 foreach net [concat $trunk_nets(trunk_core) $trunk_nets(trunk_test1) $trunk_nets(trunk_test2) $trunk_nets(trunk_test3)] {
   assign_ndr -ndr trunk_rule -net [$net getName]
 }
-set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [lmap net $trunk_nets(trunk_core) { $net getName }]
+route_on_layers $::env(TOP_TRUNK_LAYERS) [lmap net $trunk_nets(trunk_core) { $net getName }]
 for {set group 1} {$group < 4} {incr group} {
-  set_net_routing -layers $::env(TOP_THIN_LAYERS) [lmap net $trunk_nets(trunk_test$group) { $net getName }]
+  route_on_layers $::env(TOP_THIN_LAYERS) [lmap net $trunk_nets(trunk_test$group) { $net getName }]
 }
 
 # ----------------------------------------------------------------------------

@@ -20,14 +20,14 @@ set reports $::env(MATCHER_REPORTS)
 # FF in shift and capture after routing, where the flow had met them at the
 # tree with its margin. The routed design is repaired here on extracted
 # wires, one test mode a session, and the touched nets are routed again.
-repair_routed_timing \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
-  -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
-  -skip_design
+# Only endpoints under the margin take buffers; the margin covers the
+# difference between this extraction and sign-off's on the same layout.
+routed_hold_repair $::env(TOP_ECO_HOLD_MARGIN)
 
 set drc_report [file normalize $reports/5_eco_$::env(SIGNOFF_MODE)_drc.rpt]
 detailed_route -check_only -output_drc $drc_report
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts [format "eco %s %s: SI hold timed at %d of %d scan flops" $::env(SIGNOFF_MODE) $corner {*}[scan_hold_count]]
 puts [format "eco %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $::env(SIGNOFF_MODE) $corner \
   [worst_slack -max] [worst_slack -min]]
 

@@ -30,11 +30,7 @@ check_placement -verbose
 # Setup that the extracted wires still miss is mended by threshold swaps
 # alone: the three flavours of a cell share one layout, so the routes stay
 # as they are, and the wires are extracted again after the swaps.
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
-  write_spef $spef
-  read_spef $spef
-}
+
 # The mux selects are static, but their long nets are held to the slew
 # limit: the select buffers and the gate ahead of them take their SLVT twin
 # (select_1's input read 323 ps against 320 at sign-off in RVT).
@@ -59,12 +55,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-extract $results/6_final.spef
+extract_routed $results/6_final.spef
 puts [format "final: setup WNS %.1f ps before threshold swaps" [worst_slack -max]]
 # Sign-off read the match_ready port path 13 ps worse than the flow does,
 # so the swaps aim a wider margin than repair at the tree.
 repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $::env(TOP_FINAL_SETUP_MARGIN)
-extract $results/6_final.spef
+extract_routed $results/6_final.spef
 puts [format "final: setup WNS %.1f ps, hold WNS %.1f ps at %s" [worst_slack -max] [worst_slack -min] $corner]
 
 # ----------------------------------------------------------------------------

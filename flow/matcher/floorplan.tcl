@@ -15,6 +15,16 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# Nets inside the clock mux wrappers keep the wrapper's name and a '/',
+# which a SPEF reader takes for a hierarchy divider, so that a flat session
+# finds no parasitics for them. They take a '_' instead.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string first / $name] >= 0} {
+    $net rename [string map {/ _} $name]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------

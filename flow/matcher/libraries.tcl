@@ -3,6 +3,9 @@
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
 set corner   $::env(CORNER)
 
 set_thread_count $::env(THREADS)
@@ -92,4 +95,20 @@ proc set_wire_values {} {
   source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops with a timed shift path
+# ----------------------------------------------------------------------------
+# Scan flops whose SI pin has a hold check, against all scan flops
+proc scan_hold_count {} {
+  set flops [get_cells -filter "ref_name =~ SDF*" *]
+  set timed 0
+  foreach flop $flops {
+    set slack [get_property [get_pins -of_objects $flop -filter "name == SI"] slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      incr timed
+    }
+  }
+  return [list $timed [llength $flops]]
 }

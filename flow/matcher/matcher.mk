@@ -7,7 +7,7 @@
 MATCHER_BUILD   = build/matcher
 MATCHER_NETLIST ?= $(MATCHER_BUILD)/1_synth.v
 MATCHER_FLOW    = flow/matcher
-MATCHER_SCRIPTS = $(MATCHER_FLOW)/libraries.tcl constraints/matcher.sdc $(MATCHER_FLOW)/matcher.mk tools/tools.mk
+MATCHER_SCRIPTS = $(MATCHER_FLOW)/libraries.tcl constraints/matcher.sdc $(MATCHER_FLOW)/matcher.mk tools/tools.mk $(LAYOUT_HOOKS)
 MATCHER_SCAN    = $(MATCHER_FLOW)/scan.tcl flow/partition/scan.tcl
 
 PARTITION_LEF_VIEW  = build/match_partition/views/match_partition.lef
@@ -117,7 +117,8 @@ MATCHER_ENV = \
   MATCHER_NETLIST=$(MATCHER_NETLIST) \
   MATCHER_SDC=constraints/matcher.sdc \
   MATCHER_RESULTS=$(MATCHER_BUILD) \
-  MATCHER_REPORTS=$(MATCHER_BUILD)/reports
+  MATCHER_REPORTS=$(MATCHER_BUILD)/reports \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: floorplan-top grid-top place-top cts-top route-top final-top report-top gds-top picture-top picture-doc \
         congestion-top check-floorplan check-floorplan-bad early-top
@@ -405,3 +406,19 @@ check-floorplan-bad: $(MATCHER_BUILD)/3_place.odb
 early-top: $(MATCHER_BUILD)/3_place.odb build/match_partition/views/match_partition_TT.lib \
            build/match_partition/views/match_partition_FF.lib
 	signoff run signoff/matcher.toml --early $(MATCHER_BUILD)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Hold by kind
+# ----------------------------------------------------------------------------
+# Shift hold at FF on the flow's extraction, before and after the ECO stage,
+# with the ECO's new cells traced to the endpoints that they delay
+HOLD_KINDS_ENV = $(MATCHER_ENV) CORNER=FF PARTITION_LIB=build/match_partition/views/match_partition_FF.lib \
+                 SIGNOFF_MODE=shift HOLD_LIMIT=25 HOLD_REPORTS=$(MATCHER_BUILD)/reports
+
+.PHONY: hold-kinds
+hold-kinds: $(MATCHER_BUILD)/5_2_eco.odb scripts/hold_kinds.tcl
+	$(HOLD_KINDS_ENV) HOLD_STAGE=5_route $(PNR) scripts/hold_kinds.tcl > $(MATCHER_BUILD)/logs/hold_kinds_5_route.log 2>&1
+	$(HOLD_KINDS_ENV) HOLD_STAGE=5_2_eco HOLD_NAMES_IN=$(MATCHER_BUILD)/reports/instances.5_route.txt \
+	  $(PNR) scripts/hold_kinds.tcl > $(MATCHER_BUILD)/logs/hold_kinds_5_2_eco.log 2>&1
+	grep -A7 '^hold ' $(MATCHER_BUILD)/logs/hold_kinds_5_route.log $(MATCHER_BUILD)/logs/hold_kinds_5_2_eco.log
+	grep '^new cells' $(MATCHER_BUILD)/logs/hold_kinds_5_2_eco.log

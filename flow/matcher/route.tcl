@@ -104,8 +104,8 @@ detailed_route \
 # Markers at the partitions' pin edges are mended in place. Nets that still
 # carry one lose their wires and are routed again, with another seed, up to
 # three times.
-set markers [finish_route]
-puts "detailed route: $markers markers left after finish_route"
+set markers [finish_routing]
+puts "detailed route: $markers markers left after the repair of pin edges"
 set drc_report [file normalize $reports/5_route_drc.rpt]
 detailed_route -check_only -output_drc $drc_report
 

@@ -29,6 +29,7 @@ repair_timing -hold -hold_margin $::env(TOP_TEST_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
+puts [format "%s: SI hold timed at %d of %d scan flops" $::env(SIGNOFF_MODE) {*}[scan_hold_count]]
 foreach lib_corner $corners {
   puts [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps" $::env(SIGNOFF_MODE) $lib_corner \
     [worst_slack -max -corner $lib_corner] [worst_slack -min -corner $lib_corner]]

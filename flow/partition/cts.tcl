@@ -119,7 +119,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_tree -max_skew $::env(CTS_MAX_SKEW)
+even_clock_tree $::env(CTS_MAX_SKEW)
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -40,9 +40,7 @@ write_db $out/5_1_grt.odb
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $out/reports/5_route_drc.rpt -verbose 1
-repair_routed_timing \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
-  -hold_margin $::env(HOLD_MARGIN)
+routed_repair $::env(HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Fill and checks
@@ -50,7 +48,7 @@ repair_routed_timing \
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 detailed_route -check_only -output_drc $out/reports/5_route_check.rpt
 check_antennas -report_file $out/reports/5_antenna.rpt
 

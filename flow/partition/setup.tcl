@@ -3,6 +3,9 @@
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
 set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
