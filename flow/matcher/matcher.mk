@@ -78,7 +78,10 @@ TOP_FINAL_SETUP_MARGIN   = 25
 TOP_HOLD_MARGIN          = 5
 TOP_TEST_HOLD_MARGIN     = 15
 TOP_ROUTE_HOLD_MARGIN    = -0.1
-TOP_ECO_HOLD_MARGIN      = 15
+# The ECO's margin is the flow's largest hold optimism against sign-off on
+# one routed top in shift at FF (14.7 ps over 7,628 endpoints, make
+# hold-kinds and scripts/hold_compare.py) and 5 ps more
+TOP_ECO_HOLD_MARGIN      = 20
 # routing: layer and share of its tracks kept back from global routing, and
 # the tracks over that capacity that detailed routing may start with
 TOP_LAYER_ADJUSTMENTS    = M2 0.3 M3 0 M4 0 M5 0.1 M6 0 M7 0.1
