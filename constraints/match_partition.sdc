@@ -31,8 +31,19 @@ lassign $mode_table($mode) period test_mode_value scan_en_value
 
 # Static test controls, held for the whole mode
 set_case_analysis $test_mode_value [get_ports test_mode]
-# Static test controls, held for the whole mode
-set_case_analysis $scan_en_value [get_ports scan_en]
+
+# In shift, scan_en is held at the scan flops rather than at the port. The
+# clock gates' Liberty gives the rising CLK to GCLK arc no condition beside
+# falling arcs with one, and the timer drops that rising arc once SE is a
+# constant 1, which would leave the gated flops, four fifths of the
+# partition, with no shift paths. The gates pass the clock in shift, and
+# their SE pins stay free here, so that their rising arc is timed as in
+# func.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+} else {
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -97,6 +108,11 @@ set_output_delay {*}$outside -min 0   $functional_outputs
 # ----------------------------------------------------------------------------
 # The scan ports meet the top's scan ports on the die edge, which the
 # partition abuts, so a fifth of the period is left to the tester side.
+#
+# In shift the timer also checks hold at every scan flop's D pin, although
+# SE then selects SI and no D value is captured until capture mode, which
+# times those paths itself. The checks are kept: leaving them out would be
+# a false path inside one clock, and they cost few hold cells.
 set scan_budget [expr {$period / 5}]
 set_input_delay  {*}$outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$outside -min 20           $scan_inputs

@@ -25,8 +25,47 @@ lassign $mode_table($mode) test_mode_value scan_en_value
 
 # Static test controls, held for the whole mode
 set_case_analysis $test_mode_value [get_ports test_mode]
-# Static test controls, held for the whole mode
-set_case_analysis $scan_en_value [get_ports scan_en]
+
+# In shift, scan_en is held at the loads of its buffer tree rather than at
+# the port, and clock gates' SE pins are left free. The gates' Liberty gives
+# the rising CLK to GCLK arc no condition beside falling arcs with one, and
+# the timer drops that rising arc once SE is a constant 1, which would
+# leave the partitions' gated flops with no shift paths wherever both
+# levels are timed together. The gates pass the clock in shift.
+proc scan_enable_loads {} {
+  set loads [dict create]
+  set frontier [list [get_nets scan_en] 1]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net value]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "SE"} {
+        continue
+      }
+      set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend frontier [get_nets -of_objects $output] $value
+      } elseif {[regexp {^INV} $master]} {
+        lappend frontier [get_nets -of_objects $output] [expr {1 - $value}]
+      } else {
+        dict lappend loads $value $pin
+      }
+    }
+  }
+  return $loads
+}
+
+if {$mode eq "shift"} {
+  dict for {value pins} [scan_enable_loads] {
+    set_case_analysis $value $pins
+  }
+} else {
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
 
 # Clock pins that no flop uses in this mode are held low: the test
 # controller parks the test clocks in func, and the root and tap muxes
@@ -115,6 +154,32 @@ set_load 4 [get_ports scan_out*]
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from the mean clock arrival at the top's own
+# registers, through the register nearest that mean. A session that links
+# both levels flat would count the partitions' flops into the mean, so it
+# names the top's register in PORT_REFERENCES (lines of clock and pin), as
+# the top's own session found it. The choice is kept for the hand-off.
+proc port_reference {clock} {
+  if {[info exists ::env(PORT_REFERENCES)] && $::env(PORT_REFERENCES) ne ""} {
+    set file [open $::env(PORT_REFERENCES)]
+    set names [dict create {*}[read $file]]
+    close $file
+    if {![dict exists $names $clock]} {
+      error "matcher.sdc: $::env(PORT_REFERENCES) names no reference for $clock"
+    }
+    set words [list -clock $clock]
+    if {[dict get $names $clock] ne "-"} {
+      lappend words -reference_pin [get_pins [dict get $names $clock]]
+    }
+  } else {
+    set words [at_mean_arrival $clock]
+  }
+  if {[lindex $words end-1] eq "-reference_pin"} {
+    set ::port_reference_pins($clock) [get_full_name [lindex $words end]]
+  }
+  return $words
+}
+
 # ----------------------------------------------------------------------------
 # Event, match and AHB interfaces
 # ----------------------------------------------------------------------------
@@ -123,8 +188,8 @@ source /opt/signoff/sdc.tcl
 # two fifths of the period after its clock edge, and strobes every output a
 # fifth of the period before the next edge.
 if {$mode eq "func"} {
-  set core_outside   [at_mean_arrival core_clk]
-  set fabric_outside [at_mean_arrival fabric_clk]
+  set core_outside   [port_reference core_clk]
+  set fabric_outside [port_reference fabric_clk]
 
   set_input_delay  {*}$core_outside -max 400 $event_inputs
   set_input_delay  {*}$core_outside -min 0   $event_inputs
@@ -141,7 +206,7 @@ if {$mode eq "func"} {
   set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
   set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 } else {
-  set tester_outside [at_mean_arrival test_clk_0]
+  set tester_outside [port_reference test_clk_0]
   set tester_budget  [expr {$test_period / 5}]
   set tester_inputs  [concat $event_inputs $match_inputs $ahb_inputs $resets]
   set tester_outputs [concat $event_outputs $match_outputs $ahb_outputs]
@@ -192,6 +257,11 @@ if {$mode eq "func"} {
 # Partition p owns chains 4p to 4p+3 and shifts on its group's clock; the
 # top's chains 32 to 36 shift with group 0, and in capture every chain runs
 # on test_clk_0. The tester keeps to the same window as on other ports.
+# In shift the timer also checks hold at every scan flop's D pin, although
+# SE then selects SI and no D value is captured until capture mode, which
+# times those paths itself. The checks are kept: leaving them out would be
+# a false path inside one clock, and after the ECO stage they cost few
+# hold cells.
 set shift_group {0 2 1 3 2 0 3 1}
 
 if {$mode ne "func"} {
@@ -200,7 +270,7 @@ if {$mode ne "func"} {
     if {$mode eq "shift" && $chain < 32} {
       set group [lindex $shift_group [expr {$chain / 4}]]
     }
-    set outside [at_mean_arrival test_clk_$group]
+    set outside [port_reference test_clk_$group]
     set_input_delay  {*}$outside -max [expr {2 * $tester_budget}] [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$outside -min $tester_budget [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max $tester_budget [get_ports "scan_out\[$chain\]"]

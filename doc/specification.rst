@@ -688,7 +688,13 @@ Modes                       func, shift and capture, each at both corners
 ==========================  =================================================
 
 The port budgets of the top are given in the table below. They count from
-the mean clock arrival at the port registers, with a minimum of 0 ps.
+the mean clock arrival at the top's own registers, with a minimum of 0 ps.
+The partitions' flops are not part of that mean, because the integrator
+sees the matcher's ports against the top's clock tree, and the port paths
+start and end at top-level registers. The reference is the top-level
+register whose clock arrival lies nearest the mean. The hand-off SDC names
+it as the ``-reference_pin`` of every port delay, and flat timing of both
+levels counts from the same register.
 
 =============  ============  =======  ===============================================
 Ports          Clock         Budget   Reason
