@@ -286,18 +286,43 @@ ci: function-top function-partition ci-partition gds views early-partition \
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, a whole sign-off run of each,
-# then the project's own checks on the routed design. Every step runs, and
-# the target fails if any of them failed; listed misses are in
-# signoff/pending.
+# then the project's own checks on the routed design and the hand-off
+# files. Three streams run side by side: the sign-off runs, then the drop
+# check, which reads their power, and the hand-off, whose manifest names
+# the runs that read each file; the timing checks, one OpenROAD session at
+# a time (up to 9 GB each); and the simulations and the floorplan check.
+# Every step runs, and the target fails if any of them failed; listed
+# misses are in signoff/pending.
 SIGNOFF_JOBS     ?= 6
-OWN_CHECKS        = shift-partition shift-top xprop flat-timing clock-check ir coverage-check
+TIMING_CHECKS     = flat-timing clock-check
+FUNCTION_STREAM   = shift-partition shift-top xprop coverage-check floorplan-final
 
-signoff: gds views gds-top
+.PHONY: signoff signoff-streams signoff-levels timing-stream function-stream
+
+signoff: gds views gds-top views-top
+	$(MAKE) --no-print-directory -k -j 3 signoff-streams
+
+signoff-streams: signoff-levels timing-stream function-stream
+
+signoff-levels:
 	status=0; \
 	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/match_partition || status=1; \
 	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/matcher || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	$(MAKE) --no-print-directory -j 1 ir || { echo "own check ir failed"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-files || { echo "hand-off files failed"; status=1; }; \
+	exit $$status
+
+timing-stream:
+	status=0; \
+	for check in $(TIMING_CHECKS); do \
+	  $(MAKE) --no-print-directory -j 1 $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+function-stream:
+	status=0; \
+	for check in $(FUNCTION_STREAM); do \
+	  $(MAKE) --no-print-directory -j 1 $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
