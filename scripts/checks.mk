@@ -141,7 +141,7 @@ endef
 .PHONY: flat-timing clock-check shift-ir flat-timing-bad clock-check-bad shift-ir-bad \
         placed-estimates checks-force
 
-.PHONY: flat-annotation-bad clock-spread-bad floorplan-final floorplan-final-bad
+.PHONY: flat-annotation-bad flat-shift-bad clock-spread-bad floorplan-final floorplan-final-bad
 
 checks-force:
 
@@ -183,15 +183,26 @@ $(call FLAT_SPEF,$(1)): $(CHECK_INPUTS) scripts/spef_stitch.py checks-force
 	    --out $$@ --boundary $(call FLAT_PINS,$(1)) > $$(@:.spef=.log) 2>&1 || { cat $$(@:.spef=.log); rm -f $$@; exit 1; }; \
 	fi
 
-$(CHECK_OUT)/flat_timing/%_$(1).log: $(call FLAT_SPEF,$(1)) $(FLAT_SCRIPTS) scripts/flat_timing.tcl checks-force
+# The port budgets' reference registers, as the top's own session finds
+# them, so that the flat checks count from the same clock arrival
+$(CHECK_OUT)/references/%_$(1).txt: $(CHECK_INPUTS) scripts/port_references.tcl $(TOP_SDC) checks-force
+	@mkdir -p $$(@D)
+	$$(CHECK_ENV) $$(call CORNER_ENV,$(1)) SIGNOFF_MODE=$$* CHECK_PROPAGATED=$$(CHECK_PROPAGATED) \
+	  PORT_REFERENCES_OUT=$$@ $$(CHECK_TIMER) scripts/port_references.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { tail -20 $$(@:.txt=.log); rm -f $$@; exit 1; }
+	@sed 's/^/$$*_$(1) reference: /' $$@
+
+$(CHECK_OUT)/flat_timing/%_$(1).log: $(call FLAT_SPEF,$(1)) $(CHECK_OUT)/references/%_$(1).txt $(FLAT_SCRIPTS) \
+                                     scripts/flat_timing.tcl checks-force
 	$$(call CHECK_RUN,$$(CHECK_ENV) $$(call CORNER_ENV,$(1)) $$(call FLAT_ENV,$(1)) \
-	  SIGNOFF_MODE=$$* CHECK_REPORTS=$$(@D) \
+	  SIGNOFF_MODE=$$* CHECK_REPORTS=$$(@D) PORT_REFERENCES=$(CHECK_OUT)/references/$$*_$(1).txt \
 	  CHECK_PROPAGATED=$$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$$(UNANNOTATED_LIMIT) \
 	  $$(CHECK_TIMER) scripts/flat_timing.tcl)
 
-$(CHECK_OUT)/clock_check/flat_%_$(1).log: $(call FLAT_SPEF,$(1)) $(FLAT_SCRIPTS) scripts/clock_check.tcl checks-force
+$(CHECK_OUT)/clock_check/flat_%_$(1).log: $(call FLAT_SPEF,$(1)) $(CHECK_OUT)/references/%_$(1).txt $(FLAT_SCRIPTS) \
+                                           scripts/clock_check.tcl checks-force
 	$$(call CHECK_RUN,$$(CHECK_ENV) $$(call CORNER_ENV,$(1)) $$(call FLAT_ENV,$(1)) $$(CLOCK_ENV) \
-	  CLOCK_SCOPE=flat SIGNOFF_MODE=$$* CHECK_REPORTS=$$(@D) \
+	  CLOCK_SCOPE=flat SIGNOFF_MODE=$$* CHECK_REPORTS=$$(@D) PORT_REFERENCES=$(CHECK_OUT)/references/$$*_$(1).txt \
 	  $$(CHECK_TIMER) scripts/clock_check.tcl)
 endef
 $(foreach corner,$(CHECK_CORNERS),$(eval $(call FLAT_CORNER_RULES,$(corner))))
@@ -214,6 +225,18 @@ $(CHECK_OUT)/bad/flat_timing.log: $(call FLAT_SPEF,SS) $(FLAT_SCRIPTS) scripts/f
 	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) $(call FLAT_ENV,SS) SIGNOFF_MODE=func CHECK_REPORTS=$(@D) \
 	  CHECK_PROPAGATED=$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	  CHECK_EDIT=tests/cases/flat_timing_bad.tcl $(CHECK_TIMER) scripts/flat_timing.tcl)
+
+# scan_en held at 1 on the partitions' clock gates, which must leave
+# scan flops without a shift hold check
+flat-shift-bad: $(CHECK_OUT)/bad/flat_shift.log
+	@$(call EXPECT_FAIL,$<,flat_timing:shift:SS:scan_hold_timed)
+
+$(CHECK_OUT)/bad/flat_shift.log: $(call FLAT_SPEF,SS) $(CHECK_OUT)/references/shift_SS.txt $(FLAT_SCRIPTS) \
+                                 scripts/flat_timing.tcl tests/cases/flat_shift_untimed_bad.tcl checks-force
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) $(call FLAT_ENV,SS) SIGNOFF_MODE=shift CHECK_REPORTS=$(@D) \
+	  PORT_REFERENCES=$(CHECK_OUT)/references/shift_SS.txt \
+	  CHECK_PROPAGATED=$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
+	  CHECK_EDIT=tests/cases/flat_shift_untimed_bad.tcl $(CHECK_TIMER) scripts/flat_timing.tcl)
 
 # One boundary net left out of the flat parasitics, which must leave
 # exactly one driver unannotated

@@ -57,9 +57,11 @@ switch $scope {
     read_verilog [require $::env(FLAT_PARTITION_NETLIST)]
     link_design match_partition
     read_spef [require $::env(FLAT_PARTITION_SPEF)]
-    read_sdc [require $::env(PARTITION_SDC)]
     # The budget counts from the pin, driven as the top's tap buffer drives
-    # it, not through the constraints' port driver
+    # it. The constraints are read without their port drivers, since a
+    # driving cell would add its own delay ahead of the pin.
+    set ::env(PARTITION_VIEWS) 1
+    read_sdc [require $::env(PARTITION_SDC)]
     set_input_transition 25 [get_ports clk]
     set limits [dict create \
       insertion [limit CLOCK_PARTITION_INSERTION_LIMIT] \
@@ -91,13 +93,6 @@ switch $scope {
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-
-# Clock gates with SE at 0 in shift, as in the flat design and for the
-# same reason, since with SE at 1 the timer passes no rising edge
-if {$mode eq "shift" && $scope ne "flat"} {
-  suppress_message STA 1521
-  set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
-}
 
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
   source $::env(CHECK_EDIT)

@@ -82,6 +82,24 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Shift paths
+# ----------------------------------------------------------------------------
+# In shift every scan flop's SI pin must have a hold check, the gated flops
+# of the partitions included
+if {$mode eq "shift"} {
+  set flops [get_cells -filter "ref_name =~ SDF*" *]
+  set timed 0
+  foreach flop $flops {
+    set slack [get_property [get_pins -of_objects $flop -filter "name == SI"] slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      incr timed
+    }
+  }
+  verdict [expr {[llength $flops] > 0 && $timed == [llength $flops]}] scan_hold_timed \
+    ${timed}_of_[llength $flops] all
+}
+
+# ----------------------------------------------------------------------------
 # Whole design
 # ----------------------------------------------------------------------------
 set setup [sta::worst_slack_cmd max]
@@ -95,20 +113,34 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $
 report_checks -path_delay min -group_path_count 10 -format end > $reports/hold_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 5 >> $reports/hold_${mode}_$corner.rpt
 
-# Worst path of each side, one line each
+# Five worst paths of each side, one line each, with the level of each end:
+# top, a partition copy or a port
+proc level {pin} {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  if {[regexp {^g_partition\\?\[(\d+)\\?\]\.u_partition/} $name -> index]} {
+    return partition$index
+  }
+  return top
+}
+
 set summary [open $reports/worst_${mode}_$corner.rpt w]
 foreach side {max min} name {setup hold} {
-  set found  [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  set ranked [lsort -real -index 0 [lmap path $found { list [get_property $path slack] $path }]]
-  if {![llength $ranked]} {
+  set found  [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $found]} {
     puts $summary "$name: no paths"
     continue
   }
-  set path [lindex $ranked 0 1]
-  set line [format "%-5s %s %s slack %.1f ps from %s to %s" $name $mode $corner [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  puts $summary $line
-  puts $line
+  foreach path [lrange $found 0 4] {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    set line [format "%-5s %s %s slack %.1f ps from %s (%s) to %s (%s)" $name $mode $corner \
+      [get_property $path slack] [get_full_name $start] [level $start] [get_full_name $end] [level $end]]
+    puts $summary $line
+    puts $line
+  }
 }
 close $summary
 

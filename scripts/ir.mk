@@ -93,11 +93,13 @@ ir-maps: scripts/ir_maps.py
 # whose grid misses the M5 to M6 vias over its busiest corner, with every
 # level's drop under 3% on its own: the sum fails where group 0 shifts.
 # The sum reads the top's voltage files of the last make ir, and must fail
-# on a figure, not on a missing file.
+# on a figure, not on a missing file. Last, the top's run on its SPEF with
+# one net left out.
 IR_BAD = $(CHECK_OUT)/bad
 
-ir-bad: $(IR_BAD)/ir_partition.log $(IR_BAD)/ir_sum.log
+ir-bad: $(IR_BAD)/ir_partition.log $(IR_BAD)/ir_sum.log $(IR_BAD)/ir_top_spef.log
 	@$(call EXPECT_FAIL,$(IR_BAD)/ir_partition.log,ir:partition:shift:column_0:VDD)
+	@$(call EXPECT_FAIL,$(IR_BAD)/ir_top_spef.log,ir:top:parasitics)
 	@$(call EXPECT_FAIL,$(IR_BAD)/ir_sum.log,ir:sum:shift:group_0:VDD)
 	@grep -q '^CHECK FAIL ir:sum:shift:group_0:VDD [0-9.]*% ' $(IR_BAD)/ir_sum.log \
 	  || { echo "the sum failed without a figure ($(IR_BAD)/ir_sum.log)"; exit 1; }
@@ -112,6 +114,18 @@ $(IR_BAD)/ir_sum_partition.log: $(IR_OUT)/landing.log $(CHECK_INPUTS) tests/case
 $(IR_BAD)/ir_sum.log: $(IR_BAD)/ir_sum_partition.log scripts/ir_sum.py
 	$(call CHECK_RUN,python3 scripts/ir_sum.py --partition $(IR_BAD)/ir_sum --top $(IR_OUT) --cases shift \
 	  --groups "$(SHIFT_GROUPS)" --vdd $(IR_VDD) --limit $(IR_LIMIT))
+
+# The top's parasitics with one net left out, which must leave a driver
+# unannotated
+$(IR_BAD)/ir_top.spef: $(CHECK_TOP_SPEF_TT) tests/cases/spef_drop_net.tcl
+	mkdir -p $(@D)
+	tclsh tests/cases/spef_drop_net.tcl $< $@
+
+$(IR_BAD)/ir_top_spef.log: $(IR_BAD)/ir_top.spef $(IR_OUT)/partition_shift.log checks-force
+	$(call CHECK_RUN,$(IR_ENV) SIGNOFF_MODE=shift IR_CASE=shift IR_LEVEL=top IR_RESULTS=$(IR_BAD)/ir_top_spef \
+	  IR_DEF=$(CHECK_TOP_DEF) IR_SPEF=$< IR_LIMIT=$(IR_TOP_LIMIT) \
+	  IR_CELL_LIMIT=$(IR_TOP_CELL_LIMIT) IR_PARTITION_POWER=$(IR_OUT)/partition_power_shift.txt \
+	  IR_WORKLOAD_POWER=$(IR_TOP_WORKLOAD) $(CHECK_POWER) scripts/shift_ir.tcl)
 
 # Former names of the targets
 shift-ir: ir
