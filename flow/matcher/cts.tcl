@@ -631,6 +631,41 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The same trees reach the reset bypass and the root muxes over long nets,
+# which routing lengthens further: an INVx1 on test_mode read 367 ps of
+# slew at sign-off against 320. Their inverters and buffers take at least
+# the x3 size of their flavour.
+proc upsize_static_tree {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(INV|BUF)x([0-9]+|p[0-9]+)_(ASAP7_75t_\w+)$} $name -> kind size flavour]} {
+        continue
+      }
+      if {![string is integer $size] || $size < 3} {
+        set master [[ord::get_db] findMaster ${kind}x3_$flavour]
+        puts "cts: [$inst getName] $name to [$master getName]"
+        $inst swapMaster $master
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+foreach port {test_mode scan_en} {
+  upsize_static_tree [[$block findBTerm $port] getNet]
+}
+
 if {$view_has_tree} {
   repair_timing -setup -skip_pin_swap -setup_margin $::env(TOP_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)

@@ -22,6 +22,19 @@ set reports $::env(MATCHER_REPORTS)
 # wires, one test mode a session, and the touched nets are routed again.
 # Only endpoints under the margin take buffers; the margin covers the
 # difference between this extraction and sign-off's on the same layout.
+
+# In the test modes the fabric branch and the core trunk both carry
+# test_clk_0, the fabric's through a chain of delay buffers and the core's
+# along the trunk's long wires. On paths between them this extraction read
+# hold up to 24.6 ps better than sign-off's at FF, against 8 ps on every
+# other kind of path, so their capture flops take more hold uncertainty
+# here than the constraints give.
+if {$::env(SIGNOFF_MODE) ne "func"} {
+  set crossing [crossing_clock_pins]
+  set_clock_uncertainty -hold $::env(TOP_ECO_CROSSING_UNCERTAINTY) $crossing
+  puts [format "eco %s %s: %d flops capture across the fabric and core branches" \
+    $::env(SIGNOFF_MODE) $corner [llength $crossing]]
+}
 routed_hold_repair $::env(TOP_ECO_HOLD_MARGIN)
 
 set drc_report [file normalize $reports/5_eco_$::env(SIGNOFF_MODE)_drc.rpt]

@@ -112,3 +112,47 @@ proc scan_hold_count {} {
   }
   return [list $timed [llength $flops]]
 }
+
+# ----------------------------------------------------------------------------
+# Paths between the fabric branch and the core trunk
+# ----------------------------------------------------------------------------
+# Clock pins of the flops at the capture end of a path between a flop on
+# the fabric clock's branch (leaf nets below fabric_chain) and one on any
+# other branch
+proc fabric_branch {flop} {
+  set clock_pin [get_pins -quiet -of_objects $flop -filter "name == CLK"]
+  if {![llength $clock_pin]} {
+    return 0
+  }
+  return [string match *fabric_chain* [get_full_name [get_nets -of_objects $clock_pin]]]
+}
+
+proc crossing_clock_pins {} {
+  set fabric [lsearch -all -inline -not [lmap flop [get_cells -filter "is_sequential == true" *] {
+    expr {[fabric_branch $flop] ? $flop : ""}
+  }] {}]
+  set captured [dict create]
+
+  # Fabric to another branch
+  set outputs [get_pins -of_objects $fabric -filter "direction == output"]
+  foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+    set flop [get_cells -quiet -of_objects $end]
+    if {[llength $flop] && ![fabric_branch $flop]} {
+      dict set captured [get_full_name $flop] $flop
+    }
+  }
+
+  # Another branch to the fabric
+  foreach flop $fabric {
+    set inputs [get_pins -of_objects $flop -filter "name == D || name == SI"]
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      set source [get_cells -quiet -of_objects $start]
+      if {[llength $source] && ![fabric_branch $source]} {
+        dict set captured [get_full_name $flop] $flop
+        break
+      }
+    }
+  }
+
+  return [lmap flop [dict values $captured] { get_pins -of_objects $flop -filter "name == CLK" }]
+}

@@ -57,7 +57,10 @@ TOP_FABRIC_CHAIN_START   = 10
 TOP_FABRIC_X             = 6.8
 TOP_FABRIC_LAG           = 30
 TOP_BRANCH_SHARE         = 0.2
-TOP_TRUNK_ROUTE_LEAD     = 20
+# the test trunks aim this far ahead of the core trunk on the global
+# routes; at 20 ps group 1's later pin came 8 ps behind the core trunk's
+# pins after routing, and its flops 1.2 ps over 595 ps at SS
+TOP_TRUNK_ROUTE_LEAD     = 30
 TOP_PIN_SLEW             = 25
 # aim of the register branches while the partition's view has no tree: a
 # tap mux and the partition's planned insertion, in ps
@@ -78,10 +81,13 @@ TOP_FINAL_SETUP_MARGIN   = 25
 TOP_HOLD_MARGIN          = 5
 TOP_TEST_HOLD_MARGIN     = 15
 TOP_ROUTE_HOLD_MARGIN    = -0.1
-# The ECO's margin is the flow's largest hold optimism against sign-off on
-# one routed top in shift at FF (14.7 ps over 7,628 endpoints, make
-# hold-kinds and scripts/hold_compare.py) and 5 ps more
-TOP_ECO_HOLD_MARGIN      = 20
+# The ECO's margin is the flow's largest hold optimism against sign-off in
+# shift at FF, and 5 ps more (make hold-kinds and scripts/hold_compare.py
+# on two routed tops): 14.7 ps on all paths but those between the fabric
+# branch and the core trunk, which read up to 24.6 ps and take 10 ps more
+# hold uncertainty than the constraints' 8 ps
+TOP_ECO_HOLD_MARGIN          = 20
+TOP_ECO_CROSSING_UNCERTAINTY = 18
 # routing: layer and share of its tracks kept back from global routing, and
 # the tracks over that capacity that detailed routing may start with
 TOP_LAYER_ADJUSTMENTS    = M2 0.3 M3 0 M4 0 M5 0.1 M6 0 M7 0.1
@@ -98,7 +104,7 @@ STAGE_SETTINGS = \
   TOP_DELAY_BUFFER TOP_DELAY_STAGE TOP_CHAIN_START TOP_FABRIC_CHAIN_START TOP_FABRIC_X TOP_FABRIC_LAG TOP_BRANCH_SHARE \
   TOP_TRUNK_ROUTE_LEAD TOP_PIN_SLEW TOP_PLANNED_MUX_DELAY TOP_PLANNED_INSERTION \
   TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS TOP_CTS_MAX_SKEW TOP_CTS_MAX_SLEW TOP_CTS_CLUSTER_SIZE \
-  TOP_CTS_CLUSTER_DIAMETER TOP_SETUP_MARGIN TOP_FINAL_SETUP_MARGIN TOP_HOLD_MARGIN TOP_TEST_HOLD_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ECO_HOLD_MARGIN \
+  TOP_CTS_CLUSTER_DIAMETER TOP_SETUP_MARGIN TOP_FINAL_SETUP_MARGIN TOP_HOLD_MARGIN TOP_TEST_HOLD_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_CROSSING_UNCERTAINTY \
   TOP_LAYER_ADJUSTMENTS TOP_ROUTE_ITERATIONS TOP_OVERFLOW_LIMIT TOP_FILL_CELLS
 
 TOP_SETTINGS = \

@@ -26,12 +26,8 @@ source $::env(FLOW_DIR)/scan.tcl
 stitch_scan_chains $block $::env(SCAN_CHAINS)
 
 # A buffer at every switching port, so that the top sees one known driver
-# and one known load at each pin. scan_en is held by case analysis here,
-# which buffer_ports skips, but switches between the test modes, so it
-# gets its own.
+# and one known load at each pin
 buffer_ports
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R \
-  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------

@@ -16,6 +16,17 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# scan_en port buffer
+# ----------------------------------------------------------------------------
+# scan_en switches between the test modes, but the flow holds it by case
+# analysis, which buffer_ports skips, so it gets its own buffer beside its
+# pin. It goes in after the tree, so that the placement and the tree stay
+# those of the flow without it.
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Global route and repair
 # ----------------------------------------------------------------------------
 global_route -verbose -congestion_report_file $out/reports/5_congestion.rpt
