@@ -18,13 +18,15 @@ import sys
 
 def flow_slacks(path):
     slacks = {}
+    kinds = {}
     with open(path) as listing:
         for number, line in enumerate(listing, 1):
             fields = line.split()
             if len(fields) < 5 or fields[3] != "<-":
                 sys.exit(f"{path}:{number}: unreadable line")
             slacks[fields[2]] = float(fields[1])
-    return slacks
+            kinds[fields[2]] = fields[0]
+    return slacks, kinds
 
 
 def signoff_slacks(path):
@@ -47,7 +49,7 @@ def main():
     parser.add_argument("--worst", type=int, default=5, help="endpoints shown at each end")
     args = parser.parse_args()
 
-    flow = flow_slacks(args.flow)
+    flow, flow_kind = flow_slacks(args.flow)
     signoff = signoff_slacks(args.signoff)
     shared = sorted(set(flow) & set(signoff))
     if not shared:
@@ -64,6 +66,12 @@ def main():
         print(label)
         for difference, name in chosen:
             print(f"  {difference:+7.1f} ps  flow {flow[name]:7.1f}  sign-off {signoff[name]:7.1f}  {name}")
+    kinds = {}
+    for name in shared:
+        kinds.setdefault(flow_kind[name], []).append(flow[name] - signoff[name])
+    print("by kind (flow less sign-off): most optimistic, mean, endpoints")
+    for kind, values in sorted(kinds.items()):
+        print(f"  {kind:12s} {max(values):+7.1f} ps {statistics.mean(values):+7.1f} ps {len(values):6d}")
     worst_flow = min(flow[name] for name in shared)
     worst_signoff = min(signoff[name] for name in shared)
     print(f"worst of the compared endpoints: flow {worst_flow:.1f} ps, sign-off {worst_signoff:.1f} ps")

@@ -30,6 +30,7 @@ file mkdir $reports
 # scan_clocks     scan link between two clocks (shift groups)
 # boundary        path from or to a partition pin
 # port            path from or to a port of the top
+# crossing        path between the fabric clock's branch and the core's
 # data            a flop's D pin or any other data pin
 proc cell_of {pin} {
   return [get_cells -of_objects $pin]
@@ -58,6 +59,11 @@ proc kind {path} {
   if {[on_partition $start] || [on_partition $end]} {
     return boundary
   }
+  set start_fabric [string match *fabric_chain* [clock_leaf [cell_of $start]]]
+  set end_fabric   [string match *fabric_chain* [clock_leaf [cell_of $end]]]
+  if {$start_fabric != $end_fabric} {
+    return crossing
+  }
   if {[get_property $end lib_pin_name] ne "SI"} {
     return data
   }
@@ -70,7 +76,7 @@ proc kind {path} {
   return scan_leaves
 }
 
-set kinds {scan_leaf scan_leaves scan_clocks boundary port data}
+set kinds {scan_leaf scan_leaves scan_clocks boundary port crossing data}
 set bins  {0 5 10 15 20 25}
 
 # ----------------------------------------------------------------------------

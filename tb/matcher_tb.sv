@@ -1221,6 +1221,17 @@ module matcher_tb;
     reference.mark_quiet();
   endtask
 
+  // The slave leaves its reset at the second fabric_clk edge after the pin
+  // rises, or the third when the pin meets an edge. A phase taken at the
+  // first edge therefore waits one cycle for the synchronizer and then has
+  // its own wait state.
+  function automatic void check_first_cycle_waits(string kind);
+    if (wait_states < 2 || wait_states > 3) begin
+      bench_fail($sformatf("%s in the first cycle after a fabric reset held for %0d wait states, expected 2 or 3",
+                           kind, wait_states));
+    end
+  endfunction
+
   task automatic test_fabric_reset();
     bit [31:0] status;
     bit [31:0] value;
@@ -1286,6 +1297,7 @@ module matcher_tb;
     ahb_wait(id);
     if (ahb_lost.exists(id) || ahb_error[id]) bench_fail("write issued as the fabric reset ended was lost");
     $display("fabric reset: write in its first cycle held for %0d wait states", wait_states);
+    check_first_cycle_waits("write");
     check_register(REG_STAGE + 20, 32'h5a5a0f0f, "STAGE5 written in the first cycle after reset");
 
     // the same with a read
@@ -1297,6 +1309,7 @@ module matcher_tb;
     wait_states = 0;
     ahb_wait(id);
     $display("fabric reset: read in its first cycle held for %0d wait states", wait_states);
+    check_first_cycle_waits("read");
     if (ahb_lost.exists(id) || ahb_error[id] || ahb_rdata[id][31:8] != 24'h4d5401) begin
       bench_fail("ID read issued as the fabric reset ended failed");
     end
