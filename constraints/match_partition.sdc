@@ -68,6 +68,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 set functional_inputs [get_ports {rst_n partition_id* bcast_valid bcast_ctrl* bcast_data* result_ready}]
 set functional_outputs [get_ports {bcast_credit result_valid result_data*}]
 set scan_inputs [get_ports scan_in*]
+# In shift scan_en is held at the flops, not at the port, so the port
+# takes the scan ports' budget and its paths to the clock gates are timed
+if {$mode eq "shift"} {
+  set scan_inputs [concat $scan_inputs [get_ports scan_en]]
+}
 set scan_outputs [get_ports scan_out*]
 
 if {$port_drivers} {

@@ -209,6 +209,11 @@ if {$mode eq "func"} {
   set tester_outside [port_reference test_clk_0]
   set tester_budget  [expr {$test_period / 5}]
   set tester_inputs  [concat $event_inputs $match_inputs $ahb_inputs $resets]
+  # In shift scan_en is held at its loads, not at the port, and is timed
+  # as a tester input
+  if {$mode eq "shift"} {
+    lappend tester_inputs [get_ports scan_en]
+  }
   set tester_outputs [concat $event_outputs $match_outputs $ahb_outputs]
 
   set_input_delay  {*}$tester_outside -max [expr {2 * $tester_budget}] $tester_inputs

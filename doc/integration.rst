@@ -223,7 +223,12 @@ directly. A test mode is left through both resets in the order given in
 
 The port budgets are given in the table below. Each is the part of the
 clock period that the logic outside the block may use, counted from the
-mean clock arrival at the block's port registers, with a minimum of 0 ps.
+mean clock arrival at the top's own registers, with a minimum of 0 ps.
+The partitions' flops do not count toward that mean. The hand-off SDC
+gives the reference as the clock pin of the top-level register nearest
+the mean, and a chip-level run that links the partitions flat must keep
+that pin, or its own mean moves later, since most of the partitions'
+flops take their clock later than the top's port registers.
 
 =============  ==============  ======  ======  =====================================
 Ports          Clock           Input   Output  Outside the block
@@ -302,7 +307,8 @@ mode from the environment. The hand-off SDC of each mode is written from
 them on the routed netlist with its extraction at SS, TT and FF, and is
 then read back alone, and ``make handoff`` fails unless the read-back
 gives the same slacks at each corner. Its port delays refer to the clock
-pin of the register nearest the mean clock arrival, at every corner. The
+pin of the top-level register nearest the mean clock arrival of the top's
+own registers, at every corner (section 8). The
 Liberty views hold functional timing only, so test-mode timing at the
 chip level is run from the netlist, the SPEF and the shift or capture SDC.
 

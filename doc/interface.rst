@@ -404,6 +404,12 @@ A fabric reset alone:
 
 Events and matches are not affected by a fabric reset.
 
+The AHB slave leaves the fabric reset at the second rising edge of
+``fabric_clk`` after ``fabric_rst_n`` rises, or at the third when the pin
+rises within the synchronizer's setup window. An address phase sampled at
+the first of these edges therefore completes after two wait states (three
+in the second case), and later transfers have the usual timing.
+
 9 Test modes
 ============
 
