@@ -292,7 +292,8 @@ ci: function-top function-partition ci-partition gds views early-partition \
 # the runs that read each file; the timing checks, one OpenROAD session at
 # a time (up to 9 GB each); and the simulations and the floorplan check.
 # Every step runs, and the target fails if any of them failed; listed
-# misses are in signoff/pending.
+# misses are in signoff/pending. The sign-off runs renew runs/signoff.csv,
+# the figures that later runs are held to, which is then committed.
 SIGNOFF_JOBS     ?= 6
 TIMING_CHECKS     = flat-timing clock-check
 FUNCTION_STREAM   = shift-partition shift-top xprop coverage-check floorplan-final
@@ -306,8 +307,8 @@ signoff-streams: signoff-levels timing-stream function-stream
 
 signoff-levels:
 	status=0; \
-	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/match_partition || status=1; \
-	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/matcher || status=1; \
+	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/match_partition || status=1; \
+	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/matcher || status=1; \
 	$(MAKE) --no-print-directory -j 1 ir || { echo "own check ir failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff-files || { echo "hand-off files failed"; status=1; }; \
 	exit $$status
