@@ -61,9 +61,11 @@ proc scan_enable_loads {} {
 
 if {$mode eq "shift"} {
   dict for {value pins} [scan_enable_loads] {
+    # scan_en at its loads, the clock gates' SE pins apart
     set_case_analysis $value $pins
   }
 } else {
+  # Static test control, held for the whole mode
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
