@@ -60,8 +60,8 @@ proc scan_enable_loads {} {
 }
 
 if {$mode eq "shift"} {
+  # scan_en at its loads, the clock gates' SE pins apart
   dict for {value pins} [scan_enable_loads] {
-    # scan_en at its loads, the clock gates' SE pins apart
     set_case_analysis $value $pins
   }
 } else {
