@@ -87,7 +87,15 @@ if {$propagated} {
 
 # In shift, test_clk_0 stops at the tap muxes of the partitions outside
 # group 0, as the constraints stop it at their clock pins.
+#
+# The flat design also joins the top's scan_en port, timed in the tester's
+# window of test_clk_0, to the clock gates of the partitions, which the
+# top's constraints never see: there the partitions are views, with
+# scan_en held at their pins. scan_en changes only while the test clocks
+# are stopped (interface, section 9), so its paths to the gates of groups 1
+# to 3, whose clocks rise 1.25 to 3.75 ns after test_clk_0, are false.
 if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks {test_clk_1 test_clk_2 test_clk_3}]
   set index 0
   foreach group $::env(SHIFT_GROUPS) {
     if {$group != 0} {
