@@ -173,14 +173,39 @@ R7    On the routed netlists the bench's        minor     The interface specific
       gatesim failed there from every start.              in capture, and checks the SRAM words   hold in capture only,
                                                           and reset values.                       test_mode and scan_en
                                                                                                   swapped)
+
+R8    With scan_en held at 1 by case analysis   serious   In shift the constraints hold scan_en   OpenROAD on the routed
+      at the port, the timer drops the clock              at its loads (the scan flops' SE pins,  partition: 5,620 of 5,620
+      gates' rising CLK to GCLK arc (a                    the tap mux select, the partitions'     SI checks at SS and FF,
+      conditional falling arc of their                    pins) and leave the gates' SE pins      against 839 before;
+      Liberty wins over the plain rising                  free. The flat check reads the same     flat shift runs count
+      one), so 4,781 of each partition's                  constraints and counts every scan       every scan flop (make
+      5,620 scan flops had no shift hold                  flop's SI check; a copy that holds SE   flat-shift-bad fails);
+      check in an OpenROAD session; the flat              at the gates fails it.                  run 010
+      check had held SE at 0 on the gates.
+
+R9    The top's ECO stage padded endpoints      minor     The ECO repairs only endpoints under    make hold-kinds, sign-off
+      that already met its margin: 6,287 hold             its margin, which is derived from the   shift and capture hold at
+      buffers for 17 endpoints under 15 ps,               flow's largest optimism against         FF; run 010
+      4,108 of them on scan links inside one              sign-off on the same layout (14.7 ps)
+      clock leaf.                                         and 5 ps more, 20 ps.
+
+R10   Flat timing counted the port budgets      minor     The specification counts the budgets    Flat timing in func at
+      from the mean clock arrival over all                from the top's own registers. The flat  SS (port path to
+      49,271 registers (565.8 ps at SS), while            checks take the reference register      u_match_dedup skid
+      the port's skid flops take their clock              that the top's own session finds, as    flops); run 010
+      at 466 ps, so a port path read +1.6 ps              the hand-off SDC names it.
+      flat where the top's sign-off read
+      +20.7 ps.
 ====  ========================================  ========  ======================================  ==========================
 
 All findings have a fix. The layout findings were checked on the routed
-databases of both levels of release 1.0 (run 009). S6: sign-off slack in
-shift and capture passes at SS and FF at both levels. S7: flat timing with
-every driver annotated holds setup and hold in func at SS and FF and in
-shift at SS; insertion at every flop is 570.8 to 585.1 ps against the
-requirement's 595 ps (the specification's 570 ps is missed) and skew 44.9
-to 59.5 ps. S8: global routing of the top ends with 2 tracks over
-capacity. S9: the partition's tree takes 183 ps from its pin and the top's
-segment 379 to 393 ps, against the re-derived 185 and 385 ps.
+databases of both levels of release 1.1 (run 011). S6: sign-off slack in
+shift and capture passes at SS and FF at both levels, with every scan
+flop's SI check timed. S7: flat timing with every driver annotated holds
+setup and hold in every mode at SS and FF; insertion at every flop is
+556.9 to 589.8 ps against the requirement's 595 ps (the specification's
+570 ps is missed) and skew 40.2 to 54.9 ps. S8: global routing of the top
+ends with 4 tracks over capacity before repair. S9: the partition's tree
+takes 195.1 ps from its pin and the top's segment 364.2 to 397.1 ps,
+against the re-derived 185 and 385 ps.

@@ -31,9 +31,12 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 006  matcher          final     +35.7  0.0    +10.9     4          4      209,952.0   39,061  final top, ECO (t_full3)
 009  match_partition  final     +17.4  0.0    +8.4      0          0      23,219.8    28,662  release 1.0, SIGNOFF PASS
 009  matcher          final     +20.7  0.0    +12.9     2          0      209,952.0   38,299  release 1.0, SIGNOFF OPEN
+011  match_partition  final     +42.2  0.0    +10.3     2          0      23,219.8    29,610  release 1.1, SIGNOFF PASS
+011  matcher          final     +55.7  0.0    +15.6     4          0      209,952.0   32,553  release 1.1, SIGNOFF PASS
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
-Run 008 (top clock trials in a scratch copy) is recorded apart. Run 004 (mutants, no layout) caught 19 of 30 mutants over all modules and
+Run 008 (top clock trials in a scratch copy) and run 010 (shift timing
+and hold repair, on working layouts) are recorded apart. Run 004 (mutants, no layout) caught 19 of 30 mutants over all modules and
 18 of 20 in control logic. Run 007 declares the RTL freeze. Final-stage rows give sign-off's figures: setup
 at SS and hold at FF with extracted wires, and placed cells without fill.
 
