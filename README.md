@@ -17,69 +17,67 @@ shift clocks, capture).
 
 ![Routed top level: eight partitions in two rows, the north row mirrored, the spine between them](doc/images/matcher_routed.png)
 
-The picture shows the routed top of the release build, drawn by `make
+The picture shows the routed top of release 1.1 (run 011), drawn by `make
 picture-top` from `build/matcher/6_final.def`. A picture of one routed
 partition is in `doc/images/match_partition_routed.png` (`make picture-doc`).
 
 ## Status
 
-Release 1.0. The partition is **signed off** (SIGNOFF PASS); the top is
-**not signed off**: its whole run ends in SIGNOFF OPEN with the misses listed
-in `signoff/pending`. The figures below come from the release build: a
-clean clone with an empty build folder, both levels built from RTL to GDS
-by the flow of commit `184da1c`, and the whole sign-off runs
-`build/signoff/match_partition` and `build/signoff/matcher` of that build,
-then the project's own checks on its layouts (record in
-`runs/009_release.rst`). Later commits change only checks, documents and
-the pending list. The RTL is frozen at commit `bd7876f` (run 007).
+Release 1.1. Both levels come from one `make signoff` on a clean clone of
+commit `e255057` with an empty build folder (run 011,
+`runs/011_release.rst`); the top's sign-off read the constraints of
+`3e949e2`, which adds two comments only. Both levels are **signed off**:
+the partition's whole sign-off run ends in SIGNOFF PASS (27 checks) and the
+top's in SIGNOFF PASS (28 checks). Misses of the specification's own
+budgets that sign-off does not judge stay listed in `signoff/pending`. The
+RTL is frozen at commit `bd7876f` (run 007).
 
 Targets of the specification against measured results are listed below.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (run 011) | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, all modes | partition +17.4 ps, top +20.7 ps; flat +1.6 ps (func SS) | sign-off, `make flat-timing` |
-| Hold, all modes | no violation at SS and FF | partition +8.4 ps, top +12.9 ps; flat +24.4 ps func SS, +10.1 ps func FF, +24.4 ps shift SS | sign-off, `make flat-timing` |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, all modes | partition +42.2 ps, top +55.7 ps; flat +43.0 ps (func SS) | sign-off, `make flat-timing` |
+| Hold, all modes | no violation at SS and FF | partition +10.3 ps, top +15.6 ps func, +19.8 ps shift and capture (FF); flat +13.0 ps (FF) | sign-off, `make flat-timing` |
+| Shift paths | every scan flop timed in shift | 5,620 of 5,620 SI checks in the partition, 4,267 of 4,267 at the top, 49,227 of 49,227 flat, at SS and FF | sign-off, `make flat-timing` |
 | Throughput, rated case | one event per 64/LANES cycles | 16.0 cycles per event at LANES = 4 | bench `workload`, `rated_pace` |
 | First match latency | at most 24 cycles | 24 cycles (no margin) | bench `latency` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 17 of 20; top 25 of 30 (83.3%, listed), 20 of 20 | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 17 of 20; top 26 of 30, 20 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 100% at both levels, no exclusion | sign-off |
-| Partition size | about 25,000 cells (limit 50,000) | 24,999 synthesized, 28,662 placed | sign-off |
-| Top size | about 17,000 cells (limit 34,000) | 23,196 synthesized, 38,299 placed | sign-off |
-| Outlines | partition near-square at 53%, at most 23,650 um2; top 2:1, at most 210,500 um2, channels at most 12 um | 150.876 x 153.900 um (23,219.8 um2), 54.0%; 648.000 x 324.000 um (209,952 um2), channels 7.236 to 11.556 um | `make floorplan-final` |
-| SLVT share | at most 32% of cells | partition 5.6%, top 10.7% (final layouts) | `make floorplan-final` |
-| Insertion delay | at most 570 ps (requirement 595) at every flop, every mode | 581.6 ps func, 582.1 capture, 570.8 to 585.1 shift: miss (listed) | `make clock-check` |
-| Skew | at most 80 ps (requirement 100) at every flop | 44.9 to 59.5 ps | `make clock-check` |
-| Top clock segment | 385 ps, pins of one clock within 30 ps | 379 to 393 ps, within 0.4 to 22.4 ps | `make clock-check` |
-| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | 2.31% shift, 1.78% workload, on the layouts of `64ee8bf`; not run on the release layouts (listed) | `make ir` |
-| Static IR, sign-off | 0.48% partition, 1.92% top (workload) | partition 0.27%, top 1.29% (9.01 mV) | sign-off |
-| DRC, LVS, routing | clean | both levels clean in the windows that sign-off samples (the top's four V4 markers are gone), LVS and routing clean | sign-off |
+| Partition size | about 25,000 cells (limit 50,000) | 24,999 synthesized, 29,610 placed without taps | sign-off, `scripts/cell_breakdown.py` |
+| Top size | about 17,000 cells (limit 34,000) | 23,283 synthesized, 32,553 placed without taps (4,108 hold buffers, 9,915 in release 1.0) | sign-off, `scripts/cell_breakdown.py` |
+| Static IR, sign-off | 0.48% partition, 1.92% top (workload) | partition 0.27%, top 1.29% (9.03 mV) | sign-off |
+| DRC, LVS, routing | clean | both levels clean in the windows that sign-off samples, LVS and routing clean | sign-off |
+| Outlines | partition near-square at 53%, at most 23,650 um2; top 2:1, at most 210,500 um2, channels at most 12 um | 150.876 x 153.900 um (23,219.8 um2), 54.4%; 648.000 x 324.000 um (209,952 um2), channels 7.236 to 11.880 um | `make floorplan-final` |
+| SLVT share | at most 32% of cells | partition 7.0%, top 11.8% | `make floorplan-final` |
+| Insertion delay | at most 570 ps (requirement 595) at every flop, every mode | 586.6 ps func, 587.2 capture, 556.9 to 589.8 shift: miss of 570 (listed), 595 met | `make clock-check` |
+| Skew | at most 80 ps (requirement 100) at every flop | 40.2 to 54.9 ps | `make clock-check` |
+| Top clock segment | 385 ps, pins of one clock within 30 ps | 364.2 to 397.1 ps (miss, listed), within 4.4 to 21.5 ps | `make clock-check` |
+| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 1.757% to 2.268% (worst group 0, VSS), workload 1.786% | `make ir` |
 
 ## What is closed and what is open
 
-Closed: the specification and review table; the RTL of both levels, frozen;
-the reference model and the self-checking bench; constraints for the three
-modes of both levels; synthesis, floorplan, grid, scan, clock trees,
-routing, the ECO stage, extraction, GDS and hand-off views of both levels
-(`make handoff`, with a manifest); the partition's sign-off (SIGNOFF PASS);
-the project's own checks (floorplan on the final layouts, flat timing with
-every driver annotated, clock insertion and skew in every mode, static drop
-of both levels added, the shift simulation through all 37 chains with each
-test clock stopped in turn, the four-state reset run, coverage), each with
-a failing case; `make signoff`; CI.
+Closed in this release: every scan flop's shift path is timed in the
+flow, in sign-off's runs and in the flat check, from the same constraints
+(scan_en held at its loads, the clock gates' SE pins free); the top's ECO
+stage buffers only endpoints under a margin derived from the flow's
+optimism against sign-off, per kind of path, and the top carries 4,108
+hold buffers instead of 9,915 (run 010); the port budgets count from the
+top's own registers in the specification, the hand-off SDC and both
+checks; the top's mutants reach the bar with a bench check of the first
+AHB access after a fabric reset; the drop check reads every net's
+parasitics; `make signoff` runs in three streams and records the sign-off
+figures.
 
-Open (details and figures in `signoff/pending`):
+Open (details and figures in `signoff/pending` and run 011):
 
-- top mutants: 25 of 30 in the release draw, against 85%; the survivors
-  need bench tests (one, the per-group test clock choice, shows only on the
-  scan chains, where the shift simulation catches it);
-- insertion at every flop misses the specification's 570 ps by up to 15 ps
-  in every mode (the requirement's 595 ps is met); the pin buffers that
-  sign-off asks for and the partition's 183 ps tree leave no room;
-- the partition's own clock check still counts its constraints' port
-  driver (220.6 ps against 185);
-- the ECO stage put 6,287 hold buffers on the routed top in shift at FF
-  (9,915 hold buffers in all, 10,406 before): the test trunks' balance at
-  global route decides that count, and it is not yet understood;
+- insertion at every flop misses the specification's 570 ps in every mode
+  (the requirement's 595 ps is met); the partition's own tree reads
+  195.1 ps from its pin against the plan's 185 ps;
+- a reshuffled mutant draw (`--seed 2`) catches 24 of 30 at the top; its
+  survivors, like four of the release draw's, do not show at the RTL's
+  ports (reasoning and one bounded proof in run 011, not proved for all);
+- the partition's routed repair still pads endpoints that meet its margin
+  (932 of its 1,623 hold buffers come from that stage);
 - events whose repeats across partitions exceed 32 partition beats run
   below the rated rate (specification, section 3.4);
 - the latency case meets its limit with no margin (24 of 24 cycles).
@@ -95,12 +93,15 @@ mutants on the top), both levels from RTL to GDS with the partition's
 equivalence proof, the floorplan check, `signoff run --early` on both
 placed levels, the shift simulation through every chain and the four-state
 reset run on the final netlists, coverage, and the failing case of each
-own check that has one there. `make signoff` rebuilds both levels to GDS,
-runs a whole sign-off of each and then every own check, including flat
-timing, the clock check, the floorplan on the final layouts and the static
-drop of both levels (`make ir`, whose workload case reads the sign-off
-runs' power). Other targets: `make gds`, `views`, `gds-top`, `views-top`,
-`handoff`, `picture-top`, `picture-doc`, `ir-maps`.
+own check that has one there. `make signoff` rebuilds both levels to GDS
+and then runs three streams side by side: a whole sign-off of each level
+(recording its figures in `runs/signoff.csv`), the static drop of both
+levels added (`make ir`, which reads the sign-off runs' power) and the
+hand-off files; flat timing and the clock check; and the shift
+simulation, the four-state reset runs, coverage and the floorplan check on
+the final layouts. Other targets: `make gds`, `views`, `gds-top`,
+`views-top`, `handoff`, `hold-kinds`, `picture-top`, `picture-doc`,
+`ir-maps`.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off (only SIGNOFF PASS is signed off), the ASAP7 platform
