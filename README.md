@@ -29,8 +29,11 @@ commit `e255057` with an empty build folder (run 011,
 `3e949e2`, which adds two comments only. Both levels are **signed off**:
 the partition's whole sign-off run ends in SIGNOFF PASS (27 checks) and the
 top's in SIGNOFF PASS (28 checks). Misses of the specification's own
-budgets that sign-off does not judge stay listed in `signoff/pending`. The
-RTL is frozen at commit `bd7876f` (run 007).
+budgets that sign-off does not judge stay listed in `signoff/pending`.
+Later commits change the flat check (a false path that only the flat
+design has, `0c4296d`, with which its runs were repeated on the same
+layouts), records and documents only. The RTL is frozen at commit
+`bd7876f` (run 007).
 
 Targets of the specification against measured results are listed below.
 
