@@ -227,7 +227,9 @@ enable, and the bank pick rotation frozen, which only lowers the rate).
 
 After the run, with no change to the layouts: the flat timing runs with
 the false path of ``0c4296d`` (section 3), ``make flat-shift-bad`` (which
-must fail), and the pictures of both levels (``make picture-doc`` and the
+must fail), ``make ir-bad`` (its new top run on a SPEF with one net left
+out fails with ``ir:top:parasitics 1_unannotated``, as it must), and the
+pictures of both levels (``make picture-doc`` and the
 top's ``6_final.png``, reduced to 64 colours for the README). The
 histogram and tracing of ``make hold-kinds`` were run on the working
 layouts of run 010, not on these.
