@@ -32,8 +32,8 @@ matcher            648.000 x 324.000               209,952.0    23,196       39,
 =================  ==============================  ===========  ===========  ===========
 
 The figures come from the whole runs ``build/signoff/p_full5`` and
-``build/signoff/t_full3``, on the layouts of commit ``64ee8bf``. The top's outline grew from 639.4 x 319.7 um
-(run 003) when the partitions moved 2.16 um off the north and south die
+``build/signoff/t_full3``, on the layouts of commit ``64ee8bf``. The
+top's outline grew from 639.4 x 319.7 um (run 003) when the partitions moved 2.16 um off the north and south die
 edges for the scan port buffers (run 006).
 
 3 Coverage at the freeze

@@ -36,9 +36,11 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
 Run 008 (top clock trials in a scratch copy) and run 010 (shift timing
-and hold repair, on working layouts) are recorded apart. Run 004 (mutants, no layout) caught 19 of 30 mutants over all modules and
-18 of 20 in control logic. Run 007 declares the RTL freeze. Final-stage rows give sign-off's figures: setup
-at SS and hold at FF with extracted wires, and placed cells without fill.
+and hold repair, on working layouts) are recorded apart. Run 004
+(mutants, no layout) caught 19 of 30 mutants over all modules and 18 of
+20 in control logic. Run 007 declares the RTL freeze. Final-stage rows
+give sign-off's figures: setup at SS and hold at FF with extracted wires,
+and placed cells without fill.
 
 A dot marks a figure that the stage does not give. DRC counts start with
 detailed routing.
