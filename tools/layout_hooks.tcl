@@ -7,11 +7,14 @@
 
 # Repair on extracted wires
 # The router's loop repairs on its own extraction, routes the changed nets
-# again and takes back a round that made things worse.
+# again and takes back a round that made things worse. Hold is repaired only
+# at the endpoints under the margin: padding the rest put 932 buffers into
+# the routed partition for one endpoint.
 proc routed_repair {hold_margin} {
   repair_routed_timing \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact] \
-    -hold_margin $hold_margin
+    -hold_margin $hold_margin \
+    -hold_args [list -hold_missed_only]
 }
 
 # The top's ECO repairs hold alone, and only at the endpoints under the
