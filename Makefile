@@ -150,6 +150,9 @@ $(PARTITION)/5_route.odb: $(PARTITION)/4_cts.odb $(FLOW)/route.tcl $(PARTITION_F
 	$(PNR) $(FLOW)/route.tcl > $(PARTITION)/logs/5_route.log 2>&1
 	cat $(PARTITION)/reports/5_route_summary.rpt
 
+# the detailed route before its repair, written by the same stage
+$(PARTITION)/5_2_detail.odb: $(PARTITION)/5_route.odb ;
+
 $(PARTITION)/6_final.odb: $(PARTITION)/5_route.odb $(FLOW)/final.tcl $(PARTITION_FLOW)
 	$(PARTITION_ENV) CORNER=SS SIGNOFF_MODE=func \
 	$(PNR) $(FLOW)/final.tcl > $(PARTITION)/logs/6_final.log 2>&1
@@ -195,6 +198,27 @@ $(VIEWS)/match_partition_%.lib: $(PARTITION)/$(VIEW_STAGE).odb $(FLOW)/views.tcl
 	mkdir -p $(VIEWS)
 	$(PARTITION_ENV) VIEW_STAGE=$(VIEW_STAGE) CORNER=$* PARTITION_VIEWS=1 SIGNOFF_MODE=func WRITE_LEF=0 \
 	$(PNR) $(FLOW)/views.tcl > $(PARTITION)/logs/views_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Partition: hold by kind
+# ----------------------------------------------------------------------------
+# Func hold at FF on the flow's extraction, before and after the routed
+# repair, with the repair's new cells traced to the endpoints that they
+# delay, and the routed stage in the test modes beside sign-off's
+HOLD_KINDS_PARTITION_ENV = $(PARTITION_ENV) HOLD_LEVEL=match_partition CORNER=FF HOLD_LIMIT=25 \
+                           HOLD_REPORTS=$(PARTITION)/reports
+
+.PHONY: hold-kinds-partition
+hold-kinds-partition: scripts/hold_kinds.tcl | $(PARTITION)/5_2_detail.odb $(PARTITION)/5_route.odb
+	$(HOLD_KINDS_PARTITION_ENV) SIGNOFF_MODE=func HOLD_STAGE=5_2_detail \
+	  $(PNR) scripts/hold_kinds.tcl > $(PARTITION)/logs/hold_kinds_5_2_detail.log 2>&1
+	for mode in func shift capture; do \
+	  $(HOLD_KINDS_PARTITION_ENV) SIGNOFF_MODE=$$mode HOLD_STAGE=5_route \
+	    HOLD_NAMES_IN=$(PARTITION)/reports/instances.5_2_detail.txt \
+	    $(PNR) scripts/hold_kinds.tcl > $(PARTITION)/logs/hold_kinds_5_route_$$mode.log 2>&1 || exit 1; \
+	done
+	grep -A10 '^hold ' $(PARTITION)/logs/hold_kinds_5_2_detail.log $(PARTITION)/logs/hold_kinds_5_route_*.log
+	grep '^new cells' $(PARTITION)/logs/hold_kinds_5_route_func.log
 
 # ----------------------------------------------------------------------------
 # Partition: checks
@@ -280,7 +304,7 @@ FUNCTION_CHECKS  ?= lock,design,bench,mutants
 ci: function-top function-partition ci-partition gds views early-partition \
     gds-top check-floorplan check-floorplan-bad early-top \
     shift-partition shift-top xprop shift-bad xprop-bad test-modes-bad \
-    coverage-check coverage-check-bad clock-check-bad
+    coverage-check coverage-check-bad clock-check-bad release-verdict-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -291,41 +315,83 @@ ci: function-top function-partition ci-partition gds views early-partition \
 # check, which reads their power, and the hand-off, whose manifest names
 # the runs that read each file; the timing checks, one OpenROAD session at
 # a time (up to 9 GB each); and the simulations and the floorplan check.
-# Every step runs, and the target fails if any of them failed; listed
-# misses are in signoff/pending. The sign-off runs renew runs/signoff.csv,
-# the figures that later runs are held to, which is then committed.
+# Every step runs and leaves its log and exit status in RELEASE_CHECKS; the
+# run ends with one verdict over both levels and every own check (PASS,
+# OPEN where all that failed is a row of signoff/pending, FAIL otherwise).
+# Sign-off compares each run with the committed runs/signoff.csv; make
+# signoff-record renews that file, after a change that moves the figures.
 SIGNOFF_JOBS     ?= 6
+RELEASE_CHECKS    = $(SIGNOFF_OUT)/release_checks
 TIMING_CHECKS     = flat-timing clock-check
 FUNCTION_STREAM   = shift-partition shift-top xprop coverage-check floorplan-final
+RELEASE_EXPECT    = ir handoff-files $(TIMING_CHECKS) $(FUNCTION_STREAM)
 
-.PHONY: signoff signoff-streams signoff-levels timing-stream function-stream
+# Runs a make target into the release folder and keeps its exit status
+define RELEASE_STEP
+{ $(MAKE) --no-print-directory -j 1 $(1) > $(RELEASE_CHECKS)/$(1).log 2>&1; \
+  echo $$? > $(RELEASE_CHECKS)/$(1).status; }; \
+grep -h '^CHECK FAIL' $(RELEASE_CHECKS)/$(1).log || true; \
+echo "$(1): exit $$(cat $(RELEASE_CHECKS)/$(1).status)"
+endef
+
+.PHONY: signoff signoff-streams signoff-levels timing-stream function-stream release-verdict \
+        signoff-record release-verdict-bad
 
 signoff: gds views gds-top views-top
-	$(MAKE) --no-print-directory -k -j 3 signoff-streams
+	rm -rf $(RELEASE_CHECKS)
+	mkdir -p $(RELEASE_CHECKS)
+	-$(MAKE) --no-print-directory -k -j 3 signoff-streams
+	$(MAKE) --no-print-directory release-verdict
 
 signoff-streams: signoff-levels timing-stream function-stream
 
 signoff-levels:
-	status=0; \
-	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/match_partition || status=1; \
-	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/matcher || status=1; \
-	$(MAKE) --no-print-directory -j 1 ir || { echo "own check ir failed"; status=1; }; \
-	$(MAKE) --no-print-directory handoff-files || { echo "hand-off files failed"; status=1; }; \
-	exit $$status
+	-signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/match_partition
+	-signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/matcher
+	$(call RELEASE_STEP,ir)
+	$(call RELEASE_STEP,handoff-files)
 
 timing-stream:
-	status=0; \
 	for check in $(TIMING_CHECKS); do \
-	  $(MAKE) --no-print-directory -j 1 $$check || { echo "own check $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	  $(call RELEASE_STEP,$$check); \
+	done
 
 function-stream:
-	status=0; \
 	for check in $(FUNCTION_STREAM); do \
-	  $(MAKE) --no-print-directory -j 1 $$check || { echo "own check $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	  $(call RELEASE_STEP,$$check); \
+	done
+
+release-verdict:
+	python3 scripts/release_verdict.py --pending signoff/pending \
+	  --report $(SIGNOFF_OUT)/match_partition/report.json --report $(SIGNOFF_OUT)/matcher/report.json \
+	  --checks $(RELEASE_CHECKS) --expect $(RELEASE_EXPECT)
+
+# Renews runs/signoff.csv from whole runs of both levels
+signoff-record: gds views gds-top views-top
+	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_match_partition
+	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_matcher
+
+# The verdict on made-up inputs: a listed miss gives OPEN, and an own
+# check that fails on an item that no pending row names gives FAIL
+VERDICT_BAD = $(BUILD)/checks/verdict_bad
+release-verdict-bad:
+	rm -rf $(VERDICT_BAD)
+	mkdir -p $(VERDICT_BAD)/level $(VERDICT_BAD)/checks
+	printf '{"verdict": "PASS"}\n' > $(VERDICT_BAD)/level/report.json
+	printf 'CHECK FAIL clock_check:flat:func:SS:core_clk:insertion 586.6ps <=570ps\n' > $(VERDICT_BAD)/checks/clock-check.log
+	echo 2 > $(VERDICT_BAD)/checks/clock-check.status
+	python3 scripts/release_verdict.py --pending signoff/pending --report $(VERDICT_BAD)/level/report.json \
+	  --checks $(VERDICT_BAD)/checks | tee $(VERDICT_BAD)/listed.txt
+	grep -q '^RELEASE OPEN' $(VERDICT_BAD)/listed.txt
+	printf 'CHECK PASS flat_timing:func:SS:hold 13.0ps >=0ps\nCHECK FAIL flat_timing:func:SS:setup -3.0ps >=0ps\n' \
+	  > $(VERDICT_BAD)/checks/flat-timing.log
+	echo 2 > $(VERDICT_BAD)/checks/flat-timing.status
+	status=0; python3 scripts/release_verdict.py --pending signoff/pending --report $(VERDICT_BAD)/level/report.json \
+	  --checks $(VERDICT_BAD)/checks > $(VERDICT_BAD)/unlisted.txt || status=$$?; \
+	cat $(VERDICT_BAD)/unlisted.txt; \
+	if [ $$status -eq 0 ]; then echo "release verdict passed an unlisted failure"; exit 1; fi
+	grep -q '^RELEASE FAIL' $(VERDICT_BAD)/unlisted.txt
+	echo "release-verdict-bad: FAIL as expected"
 
 function-top:
 	signoff run signoff/matcher.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_matcher

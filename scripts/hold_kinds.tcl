@@ -1,24 +1,38 @@
 # ============================================================================
-# hold_kinds.tcl : hold endpoints and hold buffers of the top by kind
+# hold_kinds.tcl : hold endpoints and hold buffers by kind of path
 # ============================================================================
 #
-# One routed stage of the top, one mode and one corner a session, timed on
-# the flow's extraction as its ECO stage times it. HOLD_NAMES_IN names a file
+# One routed stage of a level (HOLD_LEVEL, matcher or match_partition), one
+# mode and one corner a session, timed on the flow's extraction as its
+# routed repair times it. HOLD_NAMES_IN names a file
 # of the instances of an earlier stage: the cells that are new here are then
 # traced to the endpoints that they delay.
 
-source flow/matcher/libraries.tcl
+set level $::env(HOLD_LEVEL)
+if {$level eq "matcher"} {
+  source flow/matcher/libraries.tcl
+  set results $::env(MATCHER_RESULTS)
+  set sdc $::env(MATCHER_SDC)
+} else {
+  source $::env(FLOW_DIR)/setup.tcl
+  set results $::env(BUILD_DIR)
+  set sdc $::env(PARTITION_SDC)
+}
 
 set stage   $::env(HOLD_STAGE)
 set reports $::env(HOLD_REPORTS)
 set limit   $::env(HOLD_LIMIT)
-set label   $stage:$::env(SIGNOFF_MODE):$corner
+set label   $level:$stage:$::env(SIGNOFF_MODE):$corner
 
-read_db $::env(MATCHER_RESULTS)/$stage.odb
+read_db $results/$stage.odb
 set ::clock_tree_built 1
-read_sdc $::env(MATCHER_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-set_wire_values
+if {$level eq "matcher"} {
+  set_wire_values
+} else {
+  source $platform/setRC.tcl
+}
 extract_as_repair
 file mkdir $reports
 
@@ -29,8 +43,10 @@ file mkdir $reports
 # scan_leaves     scan link between leaves of one clock
 # scan_clocks     scan link between two clocks (shift groups)
 # boundary        path from or to a partition pin
-# port            path from or to a port of the top
+# port            path from or to a port of the level
 # crossing        path between the fabric clock's branch and the core's
+# memory          path from or to an SRAM pin
+# gate            a clock gate's enable
 # data            a flop's D pin or any other data pin
 proc cell_of {pin} {
   return [get_cells -of_objects $pin]
@@ -64,6 +80,13 @@ proc kind {path} {
   if {$start_fabric != $end_fabric} {
     return crossing
   }
+  if {[string match fakeram* [get_property [cell_of $start] ref_name]]
+      || [string match fakeram* [get_property [cell_of $end] ref_name]]} {
+    return memory
+  }
+  if {[string match ICG* [get_property [cell_of $end] ref_name]]} {
+    return gate
+  }
   if {[get_property $end lib_pin_name] ne "SI"} {
     return data
   }
@@ -76,7 +99,7 @@ proc kind {path} {
   return scan_leaves
 }
 
-set kinds {scan_leaf scan_leaves scan_clocks boundary port crossing data}
+set kinds {scan_leaf scan_leaves scan_clocks boundary port crossing memory gate data}
 set bins  {0 5 10 15 20 25}
 
 # ----------------------------------------------------------------------------

@@ -421,7 +421,7 @@ early-top: $(MATCHER_BUILD)/3_place.odb build/match_partition/views/match_partit
 # ----------------------------------------------------------------------------
 # Shift hold at FF on the flow's extraction, before and after the ECO stage,
 # with the ECO's new cells traced to the endpoints that they delay
-HOLD_KINDS_ENV = $(MATCHER_ENV) CORNER=FF PARTITION_LIB=build/match_partition/views/match_partition_FF.lib \
+HOLD_KINDS_ENV = $(MATCHER_ENV) HOLD_LEVEL=matcher CORNER=FF PARTITION_LIB=build/match_partition/views/match_partition_FF.lib \
                  SIGNOFF_MODE=shift HOLD_LIMIT=25 HOLD_REPORTS=$(MATCHER_BUILD)/reports
 
 .PHONY: hold-kinds

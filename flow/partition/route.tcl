@@ -51,7 +51,8 @@ write_db $out/5_1_grt.odb
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $out/reports/5_route_drc.rpt -verbose 1
-routed_repair $::env(HOLD_MARGIN)
+write_db $out/5_2_detail.odb
+routed_repair $::env(ROUTED_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Fill and checks

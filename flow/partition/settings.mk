@@ -60,6 +60,13 @@ CTS_MAX_SLEW          = 60
 CTS_CLUSTER_SIZE      = 20
 CTS_CLUSTER_DIAMETER  = 30
 HOLD_MARGIN           = 10
+# routed repair: only endpoints under this margin are buffered. The flow's
+# hold at FF read at most 2.4 ps above sign-off's on the same routed layout
+# (make hold-kinds-partition, 2,254 endpoints under 25 ps), and 5 ps more
+# covers a layout other than the one measured. The repair's own session,
+# with both corners loaded, reads the scan_in port paths about 4 ps better
+# than a session of FF alone, so it left 22 of them between 5.8 and 8 ps.
+ROUTED_HOLD_MARGIN    = 8
 CTS_SRAM_DETACH       = 0
 REPAIR_CORNERS        = SS FF
 
@@ -76,4 +83,4 @@ PARTITION_SETTINGS = \
   TAP_CELL TAP_DISTANCE PIN_HOR_LAYER PIN_VER_LAYER PIN_TRACKS PIN_LENGTH \
   GRID_PITCH GRID_M5_PITCH GRID_M5_WIDTH GRID_M6_WIDTH GRID_M6_OFFSET \
   TARGET_UTILIZATION PLACE_DENSITY DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS \
-  CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SRAM_DETACH HOLD_MARGIN FILL_CELLS
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SRAM_DETACH HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
