@@ -687,6 +687,21 @@ Fabric clock                75 ps uncertainty
 Modes                       func, shift and capture, each at both corners
 ==========================  =================================================
 
+The layout flow repairs hold at both corners to the margins in the table
+below. Each routed margin is the largest amount by which the flow's hold
+slack at FF read above sign-off's on one routed layout, endpoint by
+endpoint, plus 5 ps for a layout other than the one measured. The routed
+repair buffers only the endpoints under its margin.
+
+==============================  ==========================  =============================
+Stage                           Margin                      Derivation
+==============================  ==========================  =============================
+Partition, tree, global route   10 ps                       Placement estimates
+Partition, routed repair        8 ps                        2.4 ps flow over sign-off, +5
+Top, ECO on the routed layout   20 ps                       14.7 ps flow over sign-off, +5
+Top, crossings in the ECO       18 ps hold uncertainty      24.6 ps flow over sign-off
+==============================  ==========================  =============================
+
 The port budgets of the top are given in the table below. They count from
 the mean clock arrival at the top's own registers, with a minimum of 0 ps.
 The partitions' flops are not part of that mean, because the integrator

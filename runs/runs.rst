@@ -33,10 +33,13 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 009  matcher          final     +20.7  0.0    +12.9     2          0      209,952.0   38,299  release 1.0, SIGNOFF OPEN
 011  match_partition  final     +42.2  0.0    +10.3     2          0      23,219.8    29,610  release 1.1, SIGNOFF PASS
 011  matcher          final     +55.7  0.0    +15.6     4          0      209,952.0   32,553  release 1.1, SIGNOFF PASS
+012  match_partition  final     +42.2  0.0    +6.4      .          .      23,219.8    .       hold at misses (slack only)
+012  matcher          final     +39.5  0.0    +14.9     .          .      209,952.0   .       hold at misses (slack only)
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
 Run 008 (top clock trials in a scratch copy) and run 010 (shift timing
-and hold repair, on working layouts) are recorded apart. Run 004
+and hold repair, on working layouts) are recorded apart. Run 012 gives
+sign-off's slack check only, on working layouts. Run 004
 (mutants, no layout) caught 19 of 30 mutants over all modules and 18 of
 20 in control logic. Run 007 declares the RTL freeze. Final-stage rows
 give sign-off's figures: setup at SS and hold at FF with extracted wires,

@@ -32,8 +32,10 @@ top's in SIGNOFF PASS (28 checks). Misses of the specification's own
 budgets that sign-off does not judge stay listed in `signoff/pending`.
 Later commits change the flat check (a false path that only the flat
 design has, `0c4296d`, with which its runs were repeated on the same
-layouts), records and documents only. The RTL is frozen at commit
-`bd7876f` (run 007).
+layouts), records and documents, and from `681a6b3` on the partition's
+routed hold repair and the release run's verdict (run 012, below). The
+table's figures are release 1.1's; those commits were not yet signed off
+in a release run. The RTL is frozen at commit `bd7876f` (run 007).
 
 Targets of the specification against measured results are listed below.
 
@@ -79,8 +81,16 @@ Open (details and figures in `signoff/pending` and run 011):
 - a reshuffled mutant draw (`--seed 2`) catches 24 of 30 at the top; its
   survivors, like four of the release draw's, do not show at the RTL's
   ports (reasoning and one bounded proof in run 011, not proved for all);
-- the partition's routed repair still pads endpoints that meet its margin
-  (932 of its 1,623 hold buffers come from that stage);
+- release 1.2 has not been run: the flow of `85b37d6` buffers only the
+  partition's endpoints under a derived 8 ps routed margin (0 routed hold
+  buffers against 932, 691 in all against 1,623; sign-off slack on working
+  layouts: partition setup +42.2 ps SS, hold +6.4 ps FF in every mode, top
+  +39.5 ps and +14.9 ps; run 012), but no whole sign-off, flat check,
+  drop check or `make signoff-record` was run on those layouts, and
+  `runs/signoff.csv` still holds release 1.1's figures;
+- the partition's routed repair session, with both corners loaded, reads
+  the scan_in port paths about 4 ps better than a session of FF alone, so
+  22 of them stay between 5.8 and 8 ps at FF (run 012);
 - events whose repeats across partitions exceed 32 partition beats run
   below the rated rate (specification, section 3.4);
 - the latency case meets its limit with no margin (24 of 24 cycles).
@@ -98,13 +108,18 @@ placed levels, the shift simulation through every chain and the four-state
 reset run on the final netlists, coverage, and the failing case of each
 own check that has one there. `make signoff` rebuilds both levels to GDS
 and then runs three streams side by side: a whole sign-off of each level
-(recording its figures in `runs/signoff.csv`), the static drop of both
+(compared with the committed figures of `runs/signoff.csv`, which `make
+signoff-record` renews), the static drop of both
 levels added (`make ir`, which reads the sign-off runs' power) and the
 hand-off files; flat timing and the clock check; and the shift
 simulation, the four-state reset runs, coverage and the floorplan check on
-the final layouts. Other targets: `make gds`, `views`, `gds-top`,
-`views-top`, `handoff`, `hold-kinds`, `picture-top`, `picture-doc`,
-`ir-maps`.
+the final layouts. It ends with one line over both levels and every own
+check (`scripts/release_verdict.py`): RELEASE PASS, RELEASE OPEN where
+every failing item is a row of `signoff/pending`, or RELEASE FAIL, and
+exits 0 only on the first two (`make release-verdict-bad` shows both
+outcomes on made-up inputs). Other targets: `make gds`, `views`,
+`gds-top`, `views-top`, `handoff`, `hold-kinds`, `hold-kinds-partition`,
+`picture-top`, `picture-doc`, `ir-maps`.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off (only SIGNOFF PASS is signed off), the ASAP7 platform
