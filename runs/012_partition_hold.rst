@@ -78,8 +78,11 @@ Top hold, FF             +15.6 ps        +14.9 ps
 =======================  ==============  ==============
 
 The partition's worst hold, +6.4 ps at FF in func, shift and capture, is
-``scan_in[0]`` to the first lane's value register, a port path. Flat hold
-at FF was started on these layouts; its figures are not in this record.
+``scan_in[0]`` to the first lane's value register, a port path. Flat
+timing at FF on the same layouts (``make flat-timing``'s FF runs only)
+reads hold +9.7 ps in func, shift and capture (+13.0 ps in release 1.1),
+boundary hold +29.8 to +31.2 ps, and 49,227 of 49,227 SI checks timed in
+shift. The SS runs of flat timing were not made on these layouts.
 
 4 Release verdict
 =================
@@ -103,8 +106,10 @@ then an unlisted flat setup failure, on which it ends as below (exit 1).
 =========
 
 No release run was made with this flow. The whole sign-off of either
-level, ``make signoff-record``, the drop check, the clock check, the
-hand-off files and the shift simulations were not run on these layouts.
+level, ``make signoff-record``, the drop check, the clock check, flat
+timing at SS, the hand-off files and the shift simulations were not run on
+these layouts. The bench tests for the second mutant draw's survivors were
+still being written when this record was made, and are not part of it.
 Because the partition's cell count and hold slack moved, the committed
 ``runs/signoff.csv`` must be renewed by ``make signoff-record`` before the
 release run, in a commit of its own.

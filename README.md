@@ -85,8 +85,9 @@ Open (details and figures in `signoff/pending` and run 011):
   partition's endpoints under a derived 8 ps routed margin (0 routed hold
   buffers against 932, 691 in all against 1,623; sign-off slack on working
   layouts: partition setup +42.2 ps SS, hold +6.4 ps FF in every mode, top
-  +39.5 ps and +14.9 ps; run 012), but no whole sign-off, flat check,
-  drop check or `make signoff-record` was run on those layouts, and
+  +39.5 ps and +14.9 ps; flat hold +9.7 ps at FF in every mode; run 012),
+  but no whole sign-off, flat check at SS, drop check or `make
+  signoff-record` was run on those layouts, and
   `runs/signoff.csv` still holds release 1.1's figures;
 - the partition's routed repair session, with both corners loaded, reads
   the scan_in port paths about 4 ps better than a session of FF alone, so
