@@ -70,8 +70,11 @@ hold buffers instead of 9,915 (run 010); the port budgets count from the
 top's own registers in the specification, the hand-off SDC and both
 checks; the top's mutants reach the bar with a bench check of the first
 AHB access after a fabric reset; the drop check reads every net's
-parasitics; `make signoff` runs in three streams and records the sign-off
-figures.
+parasitics; `make signoff` runs in three streams. After release 1.1: the record of
+run 010 is restored, `make signoff` compares with the committed figures
+and ends in one verdict line, and the partition's routed repair buffers
+only endpoints under a margin derived from the flow against sign-off
+(run 012).
 
 Open (details and figures in `signoff/pending` and run 011):
 
