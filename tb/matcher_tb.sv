@@ -866,7 +866,7 @@ module matcher_tb;
   endtask
 
   // leaf words 0-63: word l matches when attribute 1 lies in its 1/64 slice
-  task automatic bank_layout_rates(string name, int events, bit alternate);
+  task automatic bank_layout_rates(string name, int events, bit alternate, int words = 32);
     int     first;
     real    rate;
     real    rated;
@@ -879,7 +879,7 @@ module matcher_tb;
     end
     drain();
     rate  = cycles_per_event(first + 8, first + events - 1);
-    rated = 64.0 / lanes;
+    rated = 2.0 * words / lanes;
     $display("FIGURE %s_cycles_per_event %0.3f", name, rate);
     // tolerance 0.25 cycle per event (about 3% at eight lanes)
     if (rate < 0 || rate > rated + 0.25) begin
@@ -929,6 +929,19 @@ module matcher_tb;
     load_index(0, 1, 0, 0, 8);
     drain();
     bank_layout_rates("layout_c", 48, 1);
+
+    // (d) 24 one-word clusters in banks 0 to 2 and none in bank 3. The leaf
+    // banks take them at LANES/2 words a cycle only if the pick starts after
+    // the last bank served; a fixed order leaves bank 2 to drain alone.
+    clusters.delete();
+    for (int i = 0; i < 24; i++) clusters.push_back(descriptor(0, 24'hffffff, 4 * (i / 3) + i % 3, 1));
+    load_index(0, 1, 0, 0, 0);
+    for (int w = 0; w < 6; w++) begin
+      load(TABLE_DIRECTORY, 0, 1, w, directory_word(clusters[4*w], clusters[4*w+1], clusters[4*w+2], clusters[4*w+3]));
+    end
+    load_index(0, 1, 0, 0, 6);
+    drain();
+    bank_layout_rates("layout_d", 48, 0, 24);
     check_counters("after bank layouts");
   endtask
 
@@ -1390,6 +1403,57 @@ module matcher_tb;
       bench_fail($sformatf("%0d overflow events, expected 36", board.overflow_events - overflow_base));
     end
     check_counters("after overflow");
+    cam_neighbours();
+  endtask
+
+  localparam int ID_BITS = 12;
+
+  // For each ID bit k, directory word 20 + k names in turn 28 IDs with bit k
+  // clear (A), four with it set (B), the IDs of A with bit k set (C) and A
+  // again. A and B fill the 32 CAM entries of the partition, so C arrives
+  // after the overflow and must still be delivered whole. An entry disturbed
+  // in bit k by a later write would take an ID of C for a repeat.
+  task automatic cam_neighbours();
+    int     ids[$];
+    bit     taken[int];
+    int     value;
+    int     base;
+    event_t bits;
+    for (int k = 0; k < ID_BITS; k++) begin
+      ids.delete();
+      taken.delete();
+      while (ids.size() < DEDUP_LIMIT) begin
+        value = $urandom_range(4095) & ~(1 << k);
+        if (taken.exists(value)) continue;
+        taken[value] = 1;
+        ids.push_back(value);
+      end
+      base = 64 * k;
+      for (int i = 0; i < 60; i++) begin
+        value = (i < 28) ? ids[i] : (i < 32) ? ids[i] | (1 << k) : ids[i - 32] | (1 << k);
+        load(TABLE_LEAF, 0, 1, base + i, table_word_t'(leaf_entry(1, value, 0, 0, 24'hffffff, 1, 0, 24'hffffff)));
+      end
+      load(TABLE_DIRECTORY, 0, 1, 20 + k,
+           directory_word(descriptor(k << 20, (k << 20) + 24'h0fffff, base, 28),
+                          descriptor(k << 20, (k << 20) + 24'h0fffff, base + 28, 4),
+                          descriptor(k << 20, (k << 20) + 24'h0fffff, base + 32, 28),
+                          descriptor(k << 20, (k << 20) + 24'h0fffff, base, 28)));
+    end
+
+    // one partition at a time, so that no other partition reports an ID of C
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (p > 0) load_index(p - 1, 0, 2, 0, 0);
+      load_index(p, 0, 2, 20, ID_BITS);
+      for (int k = 0; k < ID_BITS; k++) begin
+        bits = random_event();
+        set_attribute(bits, 0, 24'h800000);
+        set_attribute(bits, 2, (k << 20) + $urandom_range(24'h0fffff));
+        push_event(bits);
+      end
+      drain();
+    end
+    load_index(PARTITIONS - 1, 0, 2, 0, 0);
+    check_counters("after CAM neighbours");
   endtask
 
   task automatic test_malformed();
