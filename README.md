@@ -81,7 +81,10 @@ Open (details and figures in `signoff/pending` and run 011):
 - insertion at every flop misses the specification's 570 ps in every mode
   (the requirement's 595 ps is met); the partition's own tree reads
   195.1 ps from its pin against the plan's 185 ps;
-- a reshuffled mutant draw (`--seed 2`) catches 24 of 30 at the top; its
+- a reshuffled mutant draw (`--seed 2`) caught 24 of 30 at the top before
+  two bench tests were added that fail on hand-made copies of two of its
+  survivors (bank layout (d), CAM neighbours; the draw was not run again);
+  its
   survivors, like four of the release draw's, do not show at the RTL's
   ports (reasoning and one bounded proof in run 011, not proved for all);
 - release 1.2 has not been run: the flow of `85b37d6` buffers only the
