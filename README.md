@@ -84,8 +84,7 @@ Open (details and figures in `signoff/pending` and run 011):
 - a reshuffled mutant draw (`--seed 2`) caught 24 of 30 at the top before
   two bench tests were added that fail on hand-made copies of two of its
   survivors (bank layout (d), CAM neighbours; the draw was not run again);
-  its
-  survivors, like four of the release draw's, do not show at the RTL's
+  its other survivors, like four of the release draw's, do not show at the RTL's
   ports (reasoning and one bounded proof in run 011, not proved for all);
 - release 1.2 has not been run: the flow of `85b37d6` buffers only the
   partition's endpoints under a derived 8 ps routed margin (0 routed hold
