@@ -108,8 +108,33 @@ then an unlisted flat setup failure, on which it ends as below (exit 1).
 No release run was made with this flow. The whole sign-off of either
 level, ``make signoff-record``, the drop check, the clock check, flat
 timing at SS, the hand-off files and the shift simulations were not run on
-these layouts. The bench tests for the second mutant draw's survivors were
-still being written when this record was made, and are not part of it.
+these layouts.
+
+6 Second mutant draw
+====================
+
+Two bench tests were added: bank layout (d) (24 one-word clusters in
+banks 0 to 2, held to 2 x 24 / LANES = 12 cycles per event) and CAM
+neighbours (32 distinct IDs, then IDs one bit away from them, against the
+model). Each fails on a hand-made copy of its survivor (frozen pick
+rotation: 16.000 cycles per event against 12; one CAM entry bit written on
+every store: ID 338 missing in event 49). With them sign-off's mutants
+check gives the figures in the table below.
+
+=========  ============  ============
+Draw       All modules   Control
+=========  ============  ============
+Default    26 of 30      20 of 20
+Seed 2     24 of 30      20 of 20
+=========  ============  ============
+
+The six other survivors of the seed 2 draw pass every bench run on
+hand-made copies. By reading the RTL none shows at a port: an address bit
+from a window entry that the descent never fills, a partition overflow
+flag that the top's own CAM makes redundant, an invalid packer slot, two
+tap mux selects that change only the shift clock of a partition (the RTL
+ties scan_out low), and empty groups pushed into an empty window. None of
+these is proved.
 Because the partition's cell count and hold slack moved, the committed
 ``runs/signoff.csv`` must be renewed by ``make signoff-record`` before the
 release run, in a commit of its own.

@@ -81,11 +81,12 @@ Open (details and figures in `signoff/pending` and run 011):
 - insertion at every flop misses the specification's 570 ps in every mode
   (the requirement's 595 ps is met); the partition's own tree reads
   195.1 ps from its pin against the plan's 185 ps;
-- a reshuffled mutant draw (`--seed 2`) caught 24 of 30 at the top before
-  two bench tests were added that fail on hand-made copies of two of its
-  survivors (bank layout (d), CAM neighbours; the draw was not run again);
-  its other survivors, like four of the release draw's, do not show at the RTL's
-  ports (reasoning and one bounded proof in run 011, not proved for all);
+- a reshuffled mutant draw (`--seed 2`) catches 24 of 30 at the top and
+  now 20 of 20 in control (18 before bank layout (d) and CAM neighbours;
+  the default draw stays at 26 of 30 and 20 of 20, run 012); its six
+  other survivors pass every bench run on hand-made copies and, by
+  reading the RTL, show at no port (run 012), like four of the release
+  draw's (not proved, one bounded proof in run 011);
 - release 1.2 has not been run: the flow of `85b37d6` buffers only the
   partition's endpoints under a derived 8 ps routed margin (0 routed hold
   buffers against 932, 691 in all against 1,623; sign-off slack on working
