@@ -153,7 +153,13 @@ $(PARTITION)/5_route.odb: $(PARTITION)/4_cts.odb $(FLOW)/route.tcl $(PARTITION_F
 # the detailed route before its repair, written by the same stage
 $(PARTITION)/5_2_detail.odb: $(PARTITION)/5_route.odb ;
 
-$(PARTITION)/6_final.odb: $(PARTITION)/5_route.odb $(FLOW)/final.tcl $(PARTITION_FLOW)
+# hold repair of the routed partition with FF alone loaded
+$(PARTITION)/5_3_hold.odb: $(PARTITION)/5_route.odb $(FLOW)/hold_eco.tcl $(PARTITION_FLOW)
+	$(PARTITION_ENV) CORNER=FF CORNERS= SIGNOFF_MODE=func \
+	$(PNR) $(FLOW)/hold_eco.tcl > $(PARTITION)/logs/5_3_hold.log 2>&1
+	cat $(PARTITION)/reports/5_3_hold_summary.rpt
+
+$(PARTITION)/6_final.odb: $(PARTITION)/5_3_hold.odb $(FLOW)/final.tcl $(PARTITION_FLOW)
 	$(PARTITION_ENV) CORNER=SS SIGNOFF_MODE=func \
 	$(PNR) $(FLOW)/final.tcl > $(PARTITION)/logs/6_final.log 2>&1
 	$(PARTITION_ENV) CORNER=FF SIGNOFF_MODE=func FINAL_REPORT_ONLY=1 \
@@ -209,16 +215,16 @@ HOLD_KINDS_PARTITION_ENV = $(PARTITION_ENV) HOLD_LEVEL=match_partition CORNER=FF
                            HOLD_REPORTS=$(PARTITION)/reports
 
 .PHONY: hold-kinds-partition
-hold-kinds-partition: scripts/hold_kinds.tcl | $(PARTITION)/5_2_detail.odb $(PARTITION)/5_route.odb
+hold-kinds-partition: scripts/hold_kinds.tcl | $(PARTITION)/5_2_detail.odb $(PARTITION)/5_3_hold.odb
 	$(HOLD_KINDS_PARTITION_ENV) SIGNOFF_MODE=func HOLD_STAGE=5_2_detail \
 	  $(PNR) scripts/hold_kinds.tcl > $(PARTITION)/logs/hold_kinds_5_2_detail.log 2>&1
 	for mode in func shift capture; do \
-	  $(HOLD_KINDS_PARTITION_ENV) SIGNOFF_MODE=$$mode HOLD_STAGE=5_route \
+	  $(HOLD_KINDS_PARTITION_ENV) SIGNOFF_MODE=$$mode HOLD_STAGE=5_3_hold \
 	    HOLD_NAMES_IN=$(PARTITION)/reports/instances.5_2_detail.txt \
-	    $(PNR) scripts/hold_kinds.tcl > $(PARTITION)/logs/hold_kinds_5_route_$$mode.log 2>&1 || exit 1; \
+	    $(PNR) scripts/hold_kinds.tcl > $(PARTITION)/logs/hold_kinds_5_3_hold_$$mode.log 2>&1 || exit 1; \
 	done
-	grep -A10 '^hold ' $(PARTITION)/logs/hold_kinds_5_2_detail.log $(PARTITION)/logs/hold_kinds_5_route_*.log
-	grep '^new cells' $(PARTITION)/logs/hold_kinds_5_route_func.log
+	grep -A10 '^hold ' $(PARTITION)/logs/hold_kinds_5_2_detail.log $(PARTITION)/logs/hold_kinds_5_3_hold_*.log
+	grep '^new cells' $(PARTITION)/logs/hold_kinds_5_3_hold_func.log
 
 # ----------------------------------------------------------------------------
 # Partition: checks

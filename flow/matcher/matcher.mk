@@ -89,10 +89,16 @@ TOP_ROUTE_HOLD_MARGIN    = -0.1
 TOP_ECO_HOLD_MARGIN          = 20
 TOP_ECO_CROSSING_UNCERTAINTY = 18
 # routing: layer and share of its tracks kept back from global routing, and
-# the tracks over that capacity that detailed routing may start with
+# the tracks over that capacity that detailed routing may start with. The
+# overflow is counted against the capacity left after the share kept back,
+# in single tracks on M2 edges that still have free tracks: release 1.1's
+# top started with 4 (14 after the repair on global routes) and run 013's
+# with 18 (30 after), in the pin column of spine column 3, and both
+# routed with no marker. 20 lets such a start through; a crowded spine
+# reads hundreds (689 tracks with a quarter kept back on every layer).
 TOP_LAYER_ADJUSTMENTS    = M2 0.3 M3 0 M4 0 M5 0.1 M6 0 M7 0.1
 TOP_ROUTE_ITERATIONS     = 50
-TOP_OVERFLOW_LIMIT       = 10
+TOP_OVERFLOW_LIMIT       = 20
 TOP_FILL_CELLS           = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
                            FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 # reports

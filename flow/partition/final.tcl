@@ -8,7 +8,7 @@ set out $::env(BUILD_DIR)
 # One corner a session, as the views: the first session writes the
 # results and extracts, later ones read them for their corner's reports.
 set report_only [expr {[info exists ::env(FINAL_REPORT_ONLY)] && $::env(FINAL_REPORT_ONLY)}]
-read_db $out/[expr {$report_only ? "6_final" : "5_route"}].odb
+read_db $out/[expr {$report_only ? "6_final" : "5_3_hold"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]

@@ -63,9 +63,10 @@ HOLD_MARGIN           = 10
 # routed repair: only endpoints under this margin are buffered. The flow's
 # hold at FF read at most 2.4 ps above sign-off's on the same routed layout
 # (make hold-kinds-partition, 2,254 endpoints under 25 ps), and 5 ps more
-# covers a layout other than the one measured. The repair's own session,
+# covers a layout other than the one measured. The route stage's session,
 # with both corners loaded, reads the scan_in port paths about 4 ps better
-# than a session of FF alone, so it left 22 of them between 5.8 and 8 ps.
+# than a session of FF alone, so it left 22 of them between 5.8 and 8 ps;
+# the next stage repairs hold again at this margin with FF alone.
 ROUTED_HOLD_MARGIN    = 8
 CTS_SRAM_DETACH       = 0
 REPAIR_CORNERS        = SS FF
