@@ -372,10 +372,15 @@ release-verdict:
 	  --report $(SIGNOFF_OUT)/match_partition/report.json --report $(SIGNOFF_OUT)/matcher/report.json \
 	  --checks $(RELEASE_CHECKS) --expect $(RELEASE_EXPECT)
 
-# Renews runs/signoff.csv from whole runs of both levels
+# Renews runs/signoff.csv from runs of both levels: whole runs, or with
+# RECORD_CHECKS only those checks, whose figures alone are then renewed.
+# The checks that give the recorded figures are the default.
+RECORD_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions
+RECORD_ONLY    = $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS))
 signoff-record: gds views gds-top views-top
-	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_match_partition
-	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/record_matcher
+	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --record $(RECORD_ONLY) \
+	  --out $(SIGNOFF_OUT)/record_match_partition
+	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --record $(RECORD_ONLY) --out $(SIGNOFF_OUT)/record_matcher
 
 # The verdict on made-up inputs: a listed miss gives OPEN, and an own
 # check that fails on an item that no pending row names gives FAIL
