@@ -691,7 +691,12 @@ The layout flow repairs hold at both corners to the margins in the table
 below. Each routed margin is the largest amount by which the flow's hold
 slack at FF read above sign-off's on one routed layout, endpoint by
 endpoint, plus 5 ps for a layout other than the one measured. The routed
-repair buffers only the endpoints under its margin.
+repair buffers only the endpoints under its margin. At the partition it
+runs twice at the same margin: in the route stage with SS and FF loaded,
+and then with FF alone, as sign-off times each corner, since with both
+corners loaded the port budgets, which count from the mean clock arrival,
+read the scan ports' hold paths about 4 ps better at FF. The top's ECO
+runs with FF alone, one test mode a session.
 
 ==============================  ==========================  =============================
 Stage                           Margin                      Derivation
@@ -763,7 +768,9 @@ workload          Sustained rated case, which also gives the activity for power.
 latency           Latency case with the match in each of the four columns and in
                   the last beat. Prints ``FIGURE first_match_cycles`` (at most 24).
 bank_layouts      The two cluster layouts of review finding S1 and the bank order
-                  of section 3.2, each at 64/LANES cycles per event.
+                  of section 3.2, each at 64/LANES cycles per event, and layout
+                  (d): 24 one-word clusters in banks 0 to 2 and none in bank 3,
+                  at 2 x 24/LANES cycles per event (LANES/2 words a cycle).
 repeats           Subscribers matched in several partitions. Exact delivery, and
                   the measured rate beside the rated one.
 backpressure      ``match_ready`` low for 2 us while table commands are issued.
@@ -777,7 +784,10 @@ fabric_reset      Fabric reset alone in mid-traffic and in each cycle of a comma
                   crossing, an address phase during the reset's synchronizer delay
                   with ``hready`` from another slave, the first access after reset.
 reset_min         Both resets at 20 ns, alone and together, in mid-traffic.
-overflow          More than 32 matches in a partition and at the top.
+overflow          More than 32 matches in a partition and at the top. Then
+                  32 distinct IDs fill a partition's deduplication entries,
+                  and IDs one bit away from them follow, bit by bit, each
+                  event against the reference model.
 malformed         Short and long events in each position, more than six in a row,
                   with good events between. No credit may leak.
 ahb               Registers, ID, each ERROR case, ERRORS, unlisted addresses,
