@@ -374,12 +374,14 @@ release-verdict:
 
 # Renews runs/signoff.csv from runs of both levels: whole runs, or with
 # RECORD_CHECKS only those checks, whose figures alone are then renewed.
-# The checks that give the recorded figures are the default.
+# The checks that give the recorded figures are the default. The top's
+# power counts each partition with the power of the partition's run in
+# its usual folder, so the partition's run goes there.
 RECORD_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions
 RECORD_ONLY    = $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS))
 signoff-record: gds views gds-top views-top
 	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --record $(RECORD_ONLY) \
-	  --out $(SIGNOFF_OUT)/record_match_partition
+	  --out $(SIGNOFF_OUT)/match_partition
 	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --record $(RECORD_ONLY) --out $(SIGNOFF_OUT)/record_matcher
 
 # The verdict on made-up inputs: a listed miss gives OPEN, and an own
