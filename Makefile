@@ -372,17 +372,27 @@ release-verdict:
 	  --report $(SIGNOFF_OUT)/match_partition/report.json --report $(SIGNOFF_OUT)/matcher/report.json \
 	  --checks $(RELEASE_CHECKS) --expect $(RELEASE_EXPECT)
 
-# Renews runs/signoff.csv from runs of both levels: whole runs, or with
-# RECORD_CHECKS only those checks, whose figures alone are then renewed.
-# The checks that give the recorded figures are the default. The top's
-# power counts each partition with the power of the partition's run in
-# its usual folder, so the partition's run goes there.
-RECORD_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions
-RECORD_ONLY    = $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS))
+# Renews runs/signoff.csv from runs of the levels in RECORD_LEVELS: whole
+# runs, or with RECORD_CHECKS only those checks, whose figures alone are
+# then renewed. The checks that give the recorded figures are the default.
+# The top's power counts each partition with the power of the partition's
+# whole run that passed; beside an --only run of the partition it counts
+# the top's own cells alone (8.70 mW against 181.79 mW), so with
+# RECORD_CHECKS the top's power is left out and keeps its recorded figure,
+# which only whole runs renew.
+RECORD_LEVELS     ?= match_partition matcher
+RECORD_CHECKS     ?= bench,size,placement,routing,power,slack,constrained,exceptions
+RECORD_ONLY_match_partition = $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS))
+RECORD_ONLY_matcher         = $(if $(RECORD_CHECKS),--only $(subst power$(comma),,$(RECORD_CHECKS)))
+comma := ,
 signoff-record: gds views gds-top views-top
-	signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --record $(RECORD_ONLY) \
-	  --out $(SIGNOFF_OUT)/match_partition
-	signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --record $(RECORD_ONLY) --out $(SIGNOFF_OUT)/record_matcher
+	for level in $(RECORD_LEVELS); do \
+	  case $$level in \
+	    match_partition) only="$(RECORD_ONLY_match_partition)" ;; \
+	    matcher) only="$(RECORD_ONLY_matcher)" ;; \
+	  esac; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record $$only --out $(SIGNOFF_OUT)/$$level || exit 1; \
+	done
 
 # The verdict on made-up inputs: a listed miss gives OPEN, and an own
 # check that fails on an item that no pending row names gives FAIL
