@@ -6,25 +6,26 @@ match_partition,bench_lanes,4
 match_partition,bench_layout_a_cycles_per_event,16
 match_partition,bench_layout_b_cycles_per_event,16
 match_partition,bench_layout_c_cycles_per_event,16
+match_partition,bench_layout_d_cycles_per_event,12
 match_partition,bench_malformed_after_cycles_per_event,6
 match_partition,bench_pace_clusters_cycles_per_event,16
 match_partition,bench_pace_single_words_cycles_per_event,16
 match_partition,bench_rated_cycles_per_event,16
 match_partition,bench_repeats_cycles_per_event,6.826
 match_partition,bench_table_order_cycles_per_event,7.868
-match_partition,cell_area_um2,4654.9
+match_partition,cell_area_um2,4583.98
 match_partition,core_area_um2,21921.8
 match_partition,die_area_um2,23219.8
 match_partition,excepted_endpoints,11994
 match_partition,exceptions,5
-match_partition,hold_slack_ns,0.010258
+match_partition,hold_slack_ns,0.008516
 match_partition,max_delays_ns,12
 match_partition,period_ns,1
-match_partition,power_mw,21.6345
-match_partition,setup_slack_ns,0.04219
+match_partition,power_mw,21.6243
+match_partition,setup_slack_ns,0.042195
 match_partition,synth_cells,24999
 match_partition,timed_endpoints,37738
-match_partition,wire_length_um,304765
+match_partition,wire_length_um,304340
 matcher,bench_cycles_per_event,16
 matcher,bench_first_match_cycles,24
 matcher,bench_heavy_repeats_cycles_per_event,8
@@ -32,23 +33,24 @@ matcher,bench_lanes,4
 matcher,bench_layout_a_cycles_per_event,16
 matcher,bench_layout_b_cycles_per_event,16
 matcher,bench_layout_c_cycles_per_event,16
+matcher,bench_layout_d_cycles_per_event,12
 matcher,bench_malformed_after_cycles_per_event,6
 matcher,bench_pace_clusters_cycles_per_event,16
 matcher,bench_pace_single_words_cycles_per_event,16
 matcher,bench_rated_cycles_per_event,16
 matcher,bench_repeats_cycles_per_event,6.826
 matcher,bench_table_order_cycles_per_event,7.868
-matcher,cell_area_um2,4447.98
+matcher,cell_area_um2,4434.52
 matcher,core_area_um2,209952
 matcher,die_area_um2,209952
 matcher,excepted_endpoints,1086
 matcher,exceptions,15
-matcher,hold_slack_ns,0.015642
+matcher,hold_slack_ns,0.007985
 matcher,lane_cycles_per_event,64
 matcher,max_delays_ns,6
 matcher,period_ns,1
 matcher,power_mw,181.786
-matcher,setup_slack_ns,0.055732
-matcher,synth_cells,23283
+matcher,setup_slack_ns,0.049239
+matcher,synth_cells,23161
 matcher,timed_endpoints,28239
-matcher,wire_length_um,402390
+matcher,wire_length_um,430260
