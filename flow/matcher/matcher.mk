@@ -237,9 +237,20 @@ $(MATCHER_BUILD)/reports/%.png: $(MATCHER_BUILD)/%.odb flow/partition/picture.tc
 # Small picture of the routed partition for the README. Its palette is cut
 # to 64 colours, because the routes make a full-colour image of this size
 # about 330 kB.
-PICTURE_DOC = doc/images/match_partition_routed.png
+# The routed top's picture for the README is cut the same way.
+PICTURE_DOC     = doc/images/match_partition_routed.png
+PICTURE_DOC_TOP = doc/images/matcher_routed.png
 
-picture-doc: $(PICTURE_DOC)
+picture-doc: $(PICTURE_DOC) $(PICTURE_DOC_TOP)
+
+$(PICTURE_DOC_TOP): $(MATCHER_BUILD)/6_final.odb flow/partition/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_WIDTH=900 \
+	PICTURE_LEFS="$(PARTITION_LEF_VIEW)" PICTURE_DEF=$(MATCHER_BUILD)/6_final.def \
+	PICTURE_PNG=$(realpath $(MATCHER_BUILD))/reports/6_final_doc.png \
+	$(OPENROAD) flow/partition/picture.tcl > $(MATCHER_BUILD)/logs/picture_doc.log 2>&1
+	$(SHRINK_PICTURE) $(MATCHER_BUILD)/reports/6_final_doc.png -colors 64 -strip $@
+	@size=$$(stat -c %s $@); echo "$@: $$size bytes"; \
+	  test $$size -lt 153600 || { echo "$@ is 150 kB or more"; exit 1; }
 
 $(PICTURE_DOC): build/match_partition/6_final.odb flow/partition/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_WIDTH=500 \
