@@ -135,6 +135,7 @@ flag that the top's own CAM makes redundant, an invalid packer slot, two
 tap mux selects that change only the shift clock of a partition (the RTL
 ties scan_out low), and empty groups pushed into an empty window. None of
 these is proved.
+
 Because the partition's cell count and hold slack moved, the committed
 ``runs/signoff.csv`` must be renewed by ``make signoff-record`` before the
 release run, in a commit of its own.

@@ -35,11 +35,16 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 011  matcher          final     +55.7  0.0    +15.6     4          0      209,952.0   32,553  release 1.1, SIGNOFF PASS
 012  match_partition  final     +42.2  0.0    +6.4      .          .      23,219.8    .       hold at misses (slack only)
 012  matcher          final     +39.5  0.0    +14.9     .          .      209,952.0   .       hold at misses (slack only)
+013  match_partition  final     +42.2  0.0    +8.5      2          0      23,219.8    28,678  release 1.2, SIGNOFF PASS
+013  matcher          final     +49.2  0.0    +8.0      18         0      209,952.0   32,336  release 1.2, SIGNOFF PASS
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
 Run 008 (top clock trials in a scratch copy) and run 010 (shift timing
 and hold repair, on working layouts) are recorded apart. Run 012 gives
-sign-off's slack check only, on working layouts. Run 004
+sign-off's slack check only, on working layouts. The final rows'
+overflow is that of the stage's own global route, against the capacity
+left after the share kept back (run 013's top: 18 single tracks on edges
+with free tracks, routed with no marker). Run 004
 (mutants, no layout) caught 19 of 30 mutants over all modules and 18 of
 20 in control logic. Run 007 declares the RTL freeze. Final-stage rows
 give sign-off's figures: setup at SS and hold at FF with extracted wires,

@@ -17,87 +17,88 @@ shift clocks, capture).
 
 ![Routed top level: eight partitions in two rows, the north row mirrored, the spine between them](doc/images/matcher_routed.png)
 
-The picture shows the routed top of release 1.1 (run 011), drawn by `make
-picture-top` from `build/matcher/6_final.def`. A picture of one routed
-partition is in `doc/images/match_partition_routed.png` (`make picture-doc`).
+The picture shows the routed top of release 1.2 (run 013), drawn by `make
+picture-doc` from `build/matcher/6_final.def`, with the picture of one
+routed partition in `doc/images/match_partition_routed.png`.
 
 ## Status
 
-Release 1.1. Both levels come from one `make signoff` on a clean clone of
-commit `e255057` with an empty build folder (run 011,
-`runs/011_release.rst`); the top's sign-off read the constraints of
-`3e949e2`, which adds two comments only. Both levels are **signed off**:
-the partition's whole sign-off run ends in SIGNOFF PASS (27 checks) and the
-top's in SIGNOFF PASS (28 checks). Misses of the specification's own
-budgets that sign-off does not judge stay listed in `signoff/pending`.
-Later commits change the flat check (a false path that only the flat
-design has, `0c4296d`, with which its runs were repeated on the same
-layouts), records and documents, and from `681a6b3` on the partition's
-routed hold repair and the release run's verdict (run 012, below). The
-table's figures are release 1.1's; those commits were not yet signed off
-in a release run. The RTL is frozen at commit `bd7876f` (run 007).
+Release 1.2. Both levels come from one `make signoff` on a clean clone of
+commit `e20a4d2` with an empty build folder, with nothing changed during
+the run (run 013, `runs/013_release.rst`). Both levels are **signed off**:
+the partition's whole sign-off run ends in SIGNOFF PASS (28 checks) and
+the top's in SIGNOFF PASS (29 checks), each with its record check against
+the committed `runs/signoff.csv`. The run ends in RELEASE OPEN: the own
+checks' failing items are the insertion misses listed in `signoff/pending`.
+Later commits change only documents, run records, the pending rows' text
+and the make target of the README's pictures. The RTL is frozen at commit
+`bd7876f` (run 007).
 
 Targets of the specification against measured results are listed below.
 
-| Target | Specification | Measured (run 011) | Source |
+| Target | Specification | Measured (run 013) | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, all modes | partition +42.2 ps, top +55.7 ps; flat +43.0 ps (func SS) | sign-off, `make flat-timing` |
-| Hold, all modes | no violation at SS and FF | partition +10.3 ps, top +15.6 ps func, +19.8 ps shift and capture (FF); flat +13.0 ps (FF) | sign-off, `make flat-timing` |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, all modes | partition +42.2 ps, top +49.2 ps; flat +43.2 ps (func SS) | sign-off, `make flat-timing` |
+| Hold, all modes | no violation at SS and FF | partition +8.5 ps in every mode, top +8.0 ps func, +17.9 ps shift and capture (FF); flat +9.0 ps func, +9.7 ps shift and capture (FF) | sign-off, `make flat-timing` |
 | Shift paths | every scan flop timed in shift | 5,620 of 5,620 SI checks in the partition, 4,267 of 4,267 at the top, 49,227 of 49,227 flat, at SS and FF | sign-off, `make flat-timing` |
-| Throughput, rated case | one event per 64/LANES cycles | 16.0 cycles per event at LANES = 4 | bench `workload`, `rated_pace` |
+| Throughput, rated case | one event per 64/LANES cycles | 16.0 cycles per event at LANES = 4; bank layout (d) 12.0 | bench `workload`, `rated_pace`, `bank_layouts` |
 | First match latency | at most 24 cycles | 24 cycles (no margin) | bench `latency` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 17 of 20; top 26 of 30, 20 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 100% at both levels, no exclusion | sign-off |
-| Partition size | about 25,000 cells (limit 50,000) | 24,999 synthesized, 29,610 placed without taps | sign-off, `scripts/cell_breakdown.py` |
-| Top size | about 17,000 cells (limit 34,000) | 23,283 synthesized, 32,553 placed without taps (4,108 hold buffers, 9,915 in release 1.0) | sign-off, `scripts/cell_breakdown.py` |
-| Static IR, sign-off | 0.48% partition, 1.92% top (workload) | partition 0.27%, top 1.29% (9.03 mV) | sign-off |
+| Partition size | about 25,000 cells (limit 50,000) | 24,999 synthesized, 28,678 placed without taps (691 hold buffers, 1,623 in release 1.1) | sign-off, `scripts/cell_breakdown.py` |
+| Top size | about 17,000 cells (limit 34,000) | 23,161 synthesized, 32,336 placed without taps (3,758 hold buffers, 4,108 in release 1.1) | sign-off, `scripts/cell_breakdown.py` |
+| Static IR, sign-off | 0.48% partition, 1.92% top (workload) | partition 0.27%, top 1.29% (9.02 mV) | sign-off |
 | DRC, LVS, routing | clean | both levels clean in the windows that sign-off samples, LVS and routing clean | sign-off |
-| Outlines | partition near-square at 53%, at most 23,650 um2; top 2:1, at most 210,500 um2, channels at most 12 um | 150.876 x 153.900 um (23,219.8 um2), 54.4%; 648.000 x 324.000 um (209,952 um2), channels 7.236 to 11.880 um | `make floorplan-final` |
-| SLVT share | at most 32% of cells | partition 7.0%, top 11.8% | `make floorplan-final` |
-| Insertion delay | at most 570 ps (requirement 595) at every flop, every mode | 586.6 ps func, 587.2 capture, 556.9 to 589.8 shift: miss of 570 (listed), 595 met | `make clock-check` |
-| Skew | at most 80 ps (requirement 100) at every flop | 40.2 to 54.9 ps | `make clock-check` |
-| Top clock segment | 385 ps, pins of one clock within 30 ps | 364.2 to 397.1 ps (miss, listed), within 4.4 to 21.5 ps | `make clock-check` |
-| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 1.757% to 2.268% (worst group 0, VSS), workload 1.786% | `make ir` |
+| Outlines | partition near-square at 53%, at most 23,650 um2; top 2:1, at most 210,500 um2, channels at most 12 um | 150.876 x 153.900 um (23,219.8 um2), 54.0%; 648.000 x 324.000 um (209,952 um2), channels 7.236 to 11.880 um | `make floorplan-final` |
+| SLVT share | at most 32% of cells | partition 7.2%, top 12.8% | `make floorplan-final` |
+| Insertion delay | at most 570 ps (requirement 595) at every flop, every mode | 592.8 ps func, 593.4 capture, 565.4 to 593.6 shift: miss of 570 (listed), 595 met by 1.4 ps | `make clock-check` |
+| Skew | at most 80 ps (requirement 100) at every flop | 39.4 to 55.1 ps | `make clock-check` |
+| Top clock segment | 385 ps, pins of one clock within 30 ps | 372.7 to 401.0 ps (miss, listed), within 6.0 to 16.9 ps | `make clock-check` |
+| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 1.748% to 2.255% (worst group 0, VSS), workload 1.785% | `make ir` |
 
 ## What is closed and what is open
 
-Closed in this release: every scan flop's shift path is timed in the
-flow, in sign-off's runs and in the flat check, from the same constraints
+Closed in release 1.1: every scan flop's shift path is timed in the flow,
+in sign-off's runs and in the flat check, from the same constraints
 (scan_en held at its loads, the clock gates' SE pins free); the top's ECO
 stage buffers only endpoints under a margin derived from the flow's
-optimism against sign-off, per kind of path, and the top carries 4,108
-hold buffers instead of 9,915 (run 010); the port budgets count from the
-top's own registers in the specification, the hand-off SDC and both
-checks; the top's mutants reach the bar with a bench check of the first
-AHB access after a fabric reset; the drop check reads every net's
-parasitics; `make signoff` runs in three streams. After release 1.1: the record of
-run 010 is restored, `make signoff` compares with the committed figures
-and ends in one verdict line, and the partition's routed repair buffers
-only endpoints under a margin derived from the flow against sign-off
-(run 012).
+optimism against sign-off, per kind of path (run 010); the port budgets
+count from the top's own registers in the specification, the hand-off SDC
+and both checks; `make signoff` runs in three streams.
 
-Open (details and figures in `signoff/pending` and run 011):
+Closed in release 1.2 (runs 012 and 013): the record of run 010 is
+restored; `make signoff` runs sign-off without `--record`, so that its
+record check compares with the committed `runs/signoff.csv` (renewed by
+`make signoff-record` in a commit of its own), and ends in one verdict
+line over both levels and every own check, seen to end in RELEASE FAIL on
+an unlisted failure (`make release-verdict-bad`); the partition's routed
+repair buffers only endpoints under a margin derived from the flow
+against sign-off (8 ps), and runs a second time with FF alone, since the
+two-corner session read the scan port paths 4 ps better (0 routed hold
+buffers against 932, 691 in all against 1,623); the bench checks bank
+layout (d) and CAM neighbours, which catch two survivors of the second
+mutant draw.
+
+Open (details and figures in `signoff/pending` and run 013):
 
 - insertion at every flop misses the specification's 570 ps in every mode
-  (the requirement's 595 ps is met); the partition's own tree reads
-  195.1 ps from its pin against the plan's 185 ps;
+  but shift groups 1 and 2, and meets the requirement's 595 ps by only
+  1.4 ps (593.6 ps, 589.8 in release 1.1); the top's segment reads up to
+  401.0 ps against 385, and the partition's own tree 195.1 ps from its pin
+  against the plan's 185 ps;
 - a reshuffled mutant draw (`--seed 2`) catches 24 of 30 at the top and
-  now 20 of 20 in control (18 before bank layout (d) and CAM neighbours;
-  the default draw stays at 26 of 30 and 20 of 20, run 012); its six
-  other survivors pass every bench run on hand-made copies and, by
-  reading the RTL, show at no port (run 012), like four of the release
-  draw's (not proved, one bounded proof in run 011);
-- release 1.2 has not been run: the flow of `85b37d6` buffers only the
-  partition's endpoints under a derived 8 ps routed margin (0 routed hold
-  buffers against 932, 691 in all against 1,623; sign-off slack on working
-  layouts: partition setup +42.2 ps SS, hold +6.4 ps FF in every mode, top
-  +39.5 ps and +14.9 ps; flat hold +9.7 ps at FF in every mode; run 012),
-  but no whole sign-off, flat check at SS, drop check or `make
-  signoff-record` was run on those layouts, and
-  `runs/signoff.csv` still holds release 1.1's figures;
-- the partition's routed repair session, with both corners loaded, reads
-  the scan_in port paths about 4 ps better than a session of FF alone, so
-  22 of them stay between 5.8 and 8 ps at FF (run 012);
+  20 of 20 in control (run 012, not drawn again on these layouts); its six
+  other survivors pass every bench run on hand-made copies and, by reading
+  the RTL, show at no port, like four of the release draw's (not proved,
+  one bounded proof in run 011);
+- hold is met everywhere but with less in hand than in release 1.1: the
+  top's worst func hold at FF is +8.0 ps (a fabric_clk path inside the AHB
+  slave; +15.6 ps in release 1.1), since func hold at the top is repaired
+  at the tree and on global routes only;
+- `make signoff-record` with its default checks cannot renew the top's
+  power, which counts the partitions only beside a whole partition run;
+  the committed figure is release 1.1's, and release 1.2's record check
+  compared the top's whole run with it (181.70 against 181.79 mW);
 - events whose repeats across partitions exceed 32 partition beats run
   below the rated rate (specification, section 3.4);
 - the latency case meets its limit with no margin (24 of 24 cycles).
@@ -116,7 +117,8 @@ reset run on the final netlists, coverage, and the failing case of each
 own check that has one there. `make signoff` rebuilds both levels to GDS
 and then runs three streams side by side: a whole sign-off of each level
 (compared with the committed figures of `runs/signoff.csv`, which `make
-signoff-record` renews), the static drop of both
+signoff-record` renews from the checks that give them; with
+`RECORD_CHECKS=` from whole runs), the static drop of both
 levels added (`make ir`, which reads the sign-off runs' power) and the
 hand-off files; flat timing and the clock check; and the shift
 simulation, the four-state reset runs, coverage and the floorplan check on
