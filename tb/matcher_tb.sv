@@ -865,8 +865,13 @@ module matcher_tb;
     check_counters("after latency");
   endtask
 
-  // leaf words 0-63: word l matches when attribute 1 lies in its 1/64 slice
-  task automatic bank_layout_rates(string name, int events, bit alternate, int words = 32);
+  // leaf words 0-63: word l matches when attribute 1 lies in its 1/64 slice.
+  // A layout is rated at the larger of its words over the lanes (two
+  // predicates a word) and the words of its busiest single-port bank, one
+  // read a cycle each. Each of the four layouts below holds eight words in
+  // its busiest bank.
+  task automatic bank_layout_rates(string name, int events, bit alternate, int words = 32,
+                                   int busiest = 8);
     int     first;
     real    rate;
     real    rated;
@@ -880,7 +885,9 @@ module matcher_tb;
     drain();
     rate  = cycles_per_event(first + 8, first + events - 1);
     rated = 2.0 * words / lanes;
+    if (busiest > rated) rated = busiest;
     $display("FIGURE %s_cycles_per_event %0.3f", name, rate);
+    $display("bound %s_cycles_per_event %0.3f", name, rated);
     // tolerance 0.25 cycle per event (about 3% at eight lanes)
     if (rate < 0 || rate > rated + 0.25) begin
       bench_fail($sformatf("layout %s: %0.3f cycles per event, rated %0.3f", name, rate, rated));
