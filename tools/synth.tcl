@@ -87,7 +87,12 @@ set blackboxes {}
 foreach module [setting SYNTH_BLACKBOX] {
   lappend blackboxes -blackbox $module
 }
-read_rtl -top $top {*}$blackboxes {*}[setting SYNTH_RTL]
+# Build defines select the four-lane release or the eight-lane derivative
+set defines {}
+foreach define [setting SYNTH_DEFINES] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$blackboxes {*}$defines {*}[setting SYNTH_RTL]
 
 read_sdc -read_dir [setting SIGNOFF_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 

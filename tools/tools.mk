@@ -18,6 +18,7 @@ SYNTH_LINT     = gatesyn lint
 # that only the layout drives, and with the SRAMs as library cells:
 # $(call EQUIV_REFERENCE,file,top,macro views)
 EQUIV_REFERENCE = gatesyn ref --top $(2) --remove-port scan_out $(foreach lib,$(3),--lib $(lib)) \
+                  $(foreach define,$(RTL_DEFINES),-D $(define)) \
                   --findings $(1).findings -o $(1)
 
 # ----------------------------------------------------------------------------
