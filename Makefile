@@ -5,6 +5,8 @@
 # Each stage leaves a file in build/, so make restarts from the stage whose
 # inputs changed. Tool commands come from tools/tools.mk.
 
+BUILD ?= build
+include flow/variant.mk
 include tools/tools.mk
 include flow/partition/settings.mk
 include flow/matcher/matcher.mk
@@ -17,9 +19,8 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR              = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR              = $(PLATFORM_DIR)/lef
 
-BUILD                = build
-PARTITION            = $(BUILD)/match_partition
-TOP                  = $(BUILD)/matcher
+PARTITION            = $(BUILD)/$(PARTITION_NAME)
+TOP                  = $(BUILD)/$(TOP_NAME)
 FLOW                 = flow/partition
 
 # ----------------------------------------------------------------------------
@@ -71,6 +72,7 @@ PARTITION_SYNTH_ENV = \
   SYNTH_RTL="$(PARTITION_RTL)" \
   SYNTH_SDC=$(PARTITION_SDC) \
   SYNTH_RESET=rst_n \
+  SYNTH_DEFINES="$(RTL_DEFINES)" \
   SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
   SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
   SYNTH_THREADS=$(THREADS)
@@ -82,7 +84,8 @@ PARTITION_ENV = \
   PARTITION_SDC=$(PARTITION_SDC) \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-PARTITION_FLOW = $(FLOW)/setup.tcl $(FLOW)/settings.mk $(PARTITION_SDC) tools/tools.mk $(LAYOUT_HOOKS)
+PARTITION_FLOW = $(FLOW)/setup.tcl $(FLOW)/settings.mk $(PARTITION_VARIANT_SETTINGS) $(PARTITION_SDC) tools/tools.mk \
+                 $(LAYOUT_HOOKS)
 
 # Partition views for the top, once they exist
 VIEWS          = $(PARTITION)/views
@@ -277,6 +280,7 @@ TOP_SYNTH_ENV = \
   SYNTH_SDC=$(TOP_SDC) \
   SYNTH_RESET="core_rst_n fabric_rst_n" \
   SYNTH_BLACKBOX=match_partition \
+  SYNTH_DEFINES="$(RTL_DEFINES)" \
   SYNTH_ASYNC_CLEAR=1 \
   SYNTH_MACRO_LIBS="$(PARTITION_VIEW)" \
   SYNTH_THREADS=$(THREADS)
@@ -352,8 +356,8 @@ signoff: gds views gds-top views-top
 signoff-streams: signoff-levels timing-stream function-stream
 
 signoff-levels:
-	-signoff run signoff/match_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/match_partition
-	-signoff run signoff/matcher.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/matcher
+	-signoff run signoff/$(PARTITION_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PARTITION_NAME)
+	-signoff run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_NAME)
 	$(call RELEASE_STEP,ir)
 	$(call RELEASE_STEP,handoff-files)
 
@@ -369,7 +373,7 @@ function-stream:
 
 release-verdict:
 	python3 scripts/release_verdict.py --pending signoff/pending \
-	  --report $(SIGNOFF_OUT)/match_partition/report.json --report $(SIGNOFF_OUT)/matcher/report.json \
+	  --report $(SIGNOFF_OUT)/$(PARTITION_NAME)/report.json --report $(SIGNOFF_OUT)/$(TOP_NAME)/report.json \
 	  --checks $(RELEASE_CHECKS) --expect $(RELEASE_EXPECT)
 
 # Renews runs/signoff.csv from runs of the levels in RECORD_LEVELS: whole
@@ -380,16 +384,16 @@ release-verdict:
 # the top's own cells alone (8.70 mW against 181.79 mW), so with
 # RECORD_CHECKS the top's power is left out and keeps its recorded figure,
 # which only whole runs renew.
-RECORD_LEVELS     ?= match_partition matcher
+RECORD_LEVELS     ?= $(PARTITION_NAME) $(TOP_NAME)
 RECORD_CHECKS     ?= bench,size,placement,routing,power,slack,constrained,exceptions
-RECORD_ONLY_match_partition = $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS))
-RECORD_ONLY_matcher         = $(if $(RECORD_CHECKS),--only $(subst power$(comma),,$(RECORD_CHECKS)))
+RECORD_ONLY_PARTITION = $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS))
+RECORD_ONLY_TOP       = $(if $(RECORD_CHECKS),--only $(subst power$(comma),,$(RECORD_CHECKS)))
 comma := ,
 signoff-record: gds views gds-top views-top
 	for level in $(RECORD_LEVELS); do \
 	  case $$level in \
-	    match_partition) only="$(RECORD_ONLY_match_partition)" ;; \
-	    matcher) only="$(RECORD_ONLY_matcher)" ;; \
+	    match_partition*) only="$(RECORD_ONLY_PARTITION)" ;; \
+	    matcher*) only="$(RECORD_ONLY_TOP)" ;; \
 	  esac; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record $$only --out $(SIGNOFF_OUT)/$$level || exit 1; \
 	done
@@ -417,10 +421,10 @@ release-verdict-bad:
 	echo "release-verdict-bad: FAIL as expected"
 
 function-top:
-	signoff run signoff/matcher.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_matcher
+	signoff run signoff/$(TOP_NAME).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_$(TOP_NAME)
 
 function-partition:
-	signoff run signoff/match_partition.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_partition
+	signoff run signoff/$(PARTITION_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_$(PARTITION_NAME)
 
 early-partition: $(PARTITION)/3_place.odb
-	signoff run signoff/match_partition.toml --early $(PARTITION)/3_place.def
+	signoff run signoff/$(PARTITION_NAME).toml --early $(PARTITION)/3_place.def

@@ -7,8 +7,17 @@ package matcher_pkg;
   // ------------------------------------------------------------------------
   // Sizes
   // ------------------------------------------------------------------------
-  // predicate lanes per partition: 4, 6 or 8
+  // Two builds from this one source. The released build has four
+  // predicate lanes and four event slots; the eight-lane derivative
+  // (MATCHER_LANES8 defined by its design files and synthesis) has eight
+  // lanes and six slots. The 3-bit credit count allows up to seven slots.
+`ifdef MATCHER_LANES8
+  localparam int LANES           = 8;
+  localparam int SLOTS           = 6;
+`else
   localparam int LANES           = 4;
+  localparam int SLOTS           = 4;
+`endif
 
   localparam int PARTITIONS      = 8;
   localparam int ATTRIBUTES      = 16;
@@ -17,7 +26,6 @@ package matcher_pkg;
   localparam int BEAT_BITS       = 128;
   localparam int HALF_BITS       = 64;
   localparam int EVENT_HALVES    = EVENT_BITS / HALF_BITS;    // 6
-  localparam int SLOTS           = 4;
   localparam int SLOT_BITS       = 3;
   localparam int SUB_ID_BITS     = 12;
   localparam int TAG_BITS        = 8;

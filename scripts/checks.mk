@@ -10,7 +10,7 @@
 
 include tools/checks.mk
 
-CHECKS          = build/checks
+CHECKS          = $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_STAGE    ?= final
 CHECK_OUT       = $(CHECKS)/$(CHECK_STAGE)
 CHECK_MODES     = func shift capture
@@ -46,8 +46,8 @@ IR_COLUMNS         = 0 1 2 3
 ifeq ($(CHECK_STAGE),placed)
 CHECK_PARTITION_NETLIST = $(CHECK_OUT)/match_partition.v
 CHECK_TOP_NETLIST       = $(CHECK_OUT)/matcher.v
-CHECK_PARTITION_DEF     = build/match_partition/3_place.def
-CHECK_TOP_DEF           = build/matcher/3_place.def
+CHECK_PARTITION_DEF     = $(BUILD)/$(PARTITION_NAME)/3_place.def
+CHECK_TOP_DEF           = $(BUILD)/$(TOP_NAME)/3_place.def
 CHECK_PARTITION_SPEF    = $(CHECK_OUT)/match_partition.spef
 CHECK_TOP_SPEF          = $(CHECK_OUT)/matcher.spef
 CHECK_INPUTS            = $(CHECK_PARTITION_SPEF) $(CHECK_TOP_SPEF)
@@ -56,12 +56,12 @@ CHECK_INPUTS            = $(CHECK_PARTITION_SPEF) $(CHECK_TOP_SPEF)
 CHECK_PROPAGATED        = 0
 UNANNOTATED_LIMIT       = 1000
 else
-CHECK_PARTITION_NETLIST ?= build/match_partition/6_final.v
-CHECK_TOP_NETLIST       ?= build/matcher/6_final.v
-CHECK_PARTITION_DEF     ?= build/match_partition/6_final.def
-CHECK_TOP_DEF           ?= build/matcher/6_final.def
-CHECK_PARTITION_SPEF    ?= build/match_partition/6_final.spef
-CHECK_TOP_SPEF          ?= build/matcher/6_final.spef
+CHECK_PARTITION_NETLIST ?= $(BUILD)/$(PARTITION_NAME)/6_final.v
+CHECK_TOP_NETLIST       ?= $(BUILD)/$(TOP_NAME)/6_final.v
+CHECK_PARTITION_DEF     ?= $(BUILD)/$(PARTITION_NAME)/6_final.def
+CHECK_TOP_DEF           ?= $(BUILD)/$(TOP_NAME)/6_final.def
+CHECK_PARTITION_SPEF    ?= $(BUILD)/$(PARTITION_NAME)/6_final.spef
+CHECK_TOP_SPEF          ?= $(BUILD)/$(TOP_NAME)/6_final.spef
 CHECK_INPUTS            =
 CHECK_PROPAGATED        = 1
 UNANNOTATED_LIMIT       = 0
@@ -73,10 +73,10 @@ CHECK_PARTITION_SPEF_TT ?= $(CHECK_PARTITION_SPEF)
 CHECK_TOP_SPEF_SS       ?= $(CHECK_TOP_SPEF)
 CHECK_TOP_SPEF_FF       ?= $(CHECK_TOP_SPEF)
 CHECK_TOP_SPEF_TT       ?= $(CHECK_TOP_SPEF)
-CHECK_VIEWS             ?= build/match_partition/views
+CHECK_VIEWS             ?= $(BUILD)/$(PARTITION_NAME)/views
 CHECK_PARTITION_LEF     ?= $(CHECK_VIEWS)/match_partition.lef
 CHECK_PARTITION_LIB      = $(CHECK_VIEWS)/match_partition_$(1).lib
-CHECK_BUMPS             ?= build/matcher/power_sources.toml
+CHECK_BUMPS             ?= $(BUILD)/$(TOP_NAME)/power_sources.toml
 
 # Settings of every run, then those of one corner: $(call CORNER_ENV,SS)
 CHECK_ENV = \
@@ -150,16 +150,16 @@ checks-force:
 # ----------------------------------------------------------------------------
 placed-estimates: $(CHECKS)/placed/match_partition.spef $(CHECKS)/placed/matcher.spef
 
-$(CHECKS)/placed/match_partition.spef: build/match_partition/3_place.def scripts/placed_parasitics.tcl
+$(CHECKS)/placed/match_partition.spef: $(BUILD)/$(PARTITION_NAME)/3_place.def scripts/placed_parasitics.tcl
 	mkdir -p $(@D)
 	$(CHECK_ENV) $(call CORNER_ENV,SS) CHECK_LEVEL=partition CHECK_PLACED=$(@D) \
-	  CHECK_DEF=build/match_partition/3_place.def \
+	  CHECK_DEF=$(BUILD)/$(PARTITION_NAME)/3_place.def \
 	  $(CHECK_ESTIMATE) scripts/placed_parasitics.tcl > $(@D)/match_partition_estimate.log 2>&1
 
-$(CHECKS)/placed/matcher.spef: build/matcher/3_place.def scripts/placed_parasitics.tcl
+$(CHECKS)/placed/matcher.spef: $(BUILD)/$(TOP_NAME)/3_place.def scripts/placed_parasitics.tcl
 	mkdir -p $(@D)
 	$(CHECK_ENV) $(call CORNER_ENV,SS) CHECK_LEVEL=top CHECK_PLACED=$(@D) \
-	  CHECK_DEF=build/matcher/3_place.def \
+	  CHECK_DEF=$(BUILD)/$(TOP_NAME)/3_place.def \
 	  $(CHECK_ESTIMATE) scripts/placed_parasitics.tcl > $(@D)/matcher_estimate.log 2>&1
 
 # ----------------------------------------------------------------------------

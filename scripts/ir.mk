@@ -21,8 +21,8 @@ IR_CASES           = shift workload
 
 # Power of each instance in the sustained-rate workload, from the sign-off
 # run of each level
-IR_PARTITION_WORKLOAD ?= build/signoff/match_partition/power/instances.tsv
-IR_TOP_WORKLOAD       ?= build/signoff/matcher/power/instances.tsv
+IR_PARTITION_WORKLOAD ?= $(BUILD)/signoff/$(PARTITION_NAME)/power/instances.tsv
+IR_TOP_WORKLOAD       ?= $(BUILD)/signoff/$(TOP_NAME)/power/instances.tsv
 
 IR_MODE_shift    = shift
 IR_MODE_workload = func

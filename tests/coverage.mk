@@ -4,7 +4,7 @@
 
 include tools/coverage.mk
 
-COVERAGE_OUT        = build/cov
+COVERAGE_OUT        = $(BUILD)/cov
 COVERAGE_LIMIT     ?= 90
 COVERAGE_EXCLUSIONS = tests/coverage/exclusions.toml
 COVERAGE_LEVELS     = --design design.json --design designs/match_partition.json

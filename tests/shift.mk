@@ -6,12 +6,12 @@ include tools/shift.mk
 
 # Netlists default to the latest stage built (make shift-top
 # SHIFT_TOP_NETLIST=build/matcher/4_cts.v runs another)
-SHIFT_OUT                ?= build/shift
+SHIFT_OUT                ?= $(BUILD)/shift$(LEVEL_SUFFIX)
 SHIFT_PLATFORM           ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
-SHIFT_PARTITION_NETLIST  ?= $(firstword $(wildcard build/match_partition/6_final.v \
-                                                   build/match_partition/3_place.v))
-SHIFT_TOP_NETLIST        ?= $(firstword $(wildcard build/matcher/6_final.v build/matcher/4_cts.v \
-                                                   build/matcher/3_place.v build/matcher/1_synth.v))
+SHIFT_PARTITION_NETLIST  ?= $(firstword $(wildcard $(BUILD)/$(PARTITION_NAME)/6_final.v \
+                                                   $(BUILD)/$(PARTITION_NAME)/3_place.v))
+SHIFT_TOP_NETLIST        ?= $(firstword $(wildcard $(BUILD)/$(TOP_NAME)/6_final.v $(BUILD)/$(TOP_NAME)/4_cts.v \
+                                                   $(BUILD)/$(TOP_NAME)/3_place.v $(BUILD)/$(TOP_NAME)/1_synth.v))
 # ports: chains driven at the top's scan ports; pins: partition chains
 # driven at each partition instance, for a top whose chains are not joined
 SHIFT_ACCESS             ?= ports

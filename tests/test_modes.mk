@@ -4,7 +4,7 @@
 
 include tools/test_modes.mk
 
-TEST_MODES_OUT   ?= build/test_modes
+TEST_MODES_OUT   ?= $(BUILD)/test_modes
 TEST_MODES_RTL   ?= rtl
 TEST_MODES_RUN    = +test=reset_min+test_modes +period_ns=1
 TEST_MODES_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); \

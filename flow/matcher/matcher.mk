@@ -4,14 +4,14 @@
 #
 # Included by the project Makefile after tools/tools.mk.
 
-MATCHER_BUILD   = build/matcher
+MATCHER_BUILD   = $(BUILD)/$(TOP_NAME)
 MATCHER_NETLIST ?= $(MATCHER_BUILD)/1_synth.v
 MATCHER_FLOW    = flow/matcher
 MATCHER_SCRIPTS = $(MATCHER_FLOW)/libraries.tcl constraints/matcher.sdc $(MATCHER_FLOW)/matcher.mk tools/tools.mk $(LAYOUT_HOOKS)
 MATCHER_SCAN    = $(MATCHER_FLOW)/scan.tcl flow/partition/scan.tcl
 
-PARTITION_LEF_VIEW  = build/match_partition/views/match_partition.lef
-PARTITION_SLOW_VIEW = build/match_partition/views/match_partition_SS.lib
+PARTITION_LEF_VIEW  = $(BUILD)/$(PARTITION_NAME)/views/match_partition.lef
+PARTITION_SLOW_VIEW = $(BUILD)/$(PARTITION_NAME)/views/match_partition_SS.lib
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -104,6 +104,12 @@ TOP_FILL_CELLS           = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_AS
 # reports
 TOP_REPORT_CORNERS       = SS FF
 
+# The eight-lane derivative's own settings
+ifeq ($(VARIANT),lanes8)
+  include flow/matcher/lanes8.mk
+  MATCHER_SCRIPTS += flow/matcher/lanes8.mk
+endif
+
 STAGE_SETTINGS = \
   TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_TRUNK_FIRST TOP_TRUNK_FORK TOP_TRUNK_X TOP_TRUNK_LAYERS TOP_TRUNK_WIDTH \
   TOP_THIN_BUFFER TOP_THIN_SPACING TOP_THIN_X TOP_THIN_LAYERS TOP_PIN_BUFFER TOP_TAP_BUFFER TOP_SELECT_BUFFER \
@@ -164,7 +170,7 @@ $(MATCHER_BUILD)/3_place.odb: $(MATCHER_BUILD)/2_power.odb $(MATCHER_FLOW)/place
 	cat $(MATCHER_BUILD)/reports/3_place_summary.rpt
 
 $(MATCHER_BUILD)/4_1_cts.odb: $(MATCHER_BUILD)/3_place.odb $(MATCHER_FLOW)/cts.tcl $(MATCHER_FLOW)/clock_balance.tcl \
-                              $(MATCHER_SCRIPTS) build/match_partition/views/match_partition_FF.lib
+                              $(MATCHER_SCRIPTS) $(BUILD)/$(PARTITION_NAME)/views/match_partition_FF.lib
 	$(MATCHER_ENV) CORNERS="$(TOP_REPAIR_CORNERS)" $(PNR) $(MATCHER_FLOW)/cts.tcl > $(MATCHER_BUILD)/logs/4_1_cts.log 2>&1
 	grep -E '^(balance|test trunk|partition clock|SS|FF)' $(MATCHER_BUILD)/logs/4_1_cts.log
 
@@ -187,13 +193,13 @@ $(MATCHER_BUILD)/5_route.odb: $(MATCHER_BUILD)/4_cts.odb $(MATCHER_FLOW)/route.t
 
 # Hold of the routed top in shift, then in capture, at FF
 $(MATCHER_BUILD)/5_2_eco.odb: $(MATCHER_BUILD)/5_route.odb $(MATCHER_FLOW)/eco.tcl
-	$(MATCHER_ENV) CORNER=FF PARTITION_LIB=build/match_partition/views/match_partition_FF.lib \
+	$(MATCHER_ENV) CORNER=FF PARTITION_LIB=$(BUILD)/$(PARTITION_NAME)/views/match_partition_FF.lib \
 	  SIGNOFF_MODE=shift ECO_INPUT=5_route ECO_OUTPUT=5_2_eco \
 	  $(PNR) $(MATCHER_FLOW)/eco.tcl > $(MATCHER_BUILD)/logs/5_2_eco.log 2>&1
 	grep '^eco' $(MATCHER_BUILD)/logs/5_2_eco.log
 
 $(MATCHER_BUILD)/5_3_eco.odb: $(MATCHER_BUILD)/5_2_eco.odb $(MATCHER_FLOW)/eco.tcl
-	$(MATCHER_ENV) CORNER=FF PARTITION_LIB=build/match_partition/views/match_partition_FF.lib \
+	$(MATCHER_ENV) CORNER=FF PARTITION_LIB=$(BUILD)/$(PARTITION_NAME)/views/match_partition_FF.lib \
 	  SIGNOFF_MODE=capture ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco \
 	  $(PNR) $(MATCHER_FLOW)/eco.tcl > $(MATCHER_BUILD)/logs/5_3_eco.log 2>&1
 	grep '^eco' $(MATCHER_BUILD)/logs/5_3_eco.log
@@ -206,10 +212,10 @@ $(MATCHER_BUILD)/6_final.def $(MATCHER_BUILD)/6_final.v $(MATCHER_BUILD)/6_final
 
 # GDS of the routed top with the cells' layouts and the routed partition's;
 # the kit's SRAMs inside the partition have none and stay empty cells
-$(MATCHER_BUILD)/6_final.gds: $(MATCHER_BUILD)/6_final.odb build/match_partition/6_final.gds scripts/gds_merge.py
+$(MATCHER_BUILD)/6_final.gds: $(MATCHER_BUILD)/6_final.odb $(BUILD)/$(PARTITION_NAME)/6_final.gds scripts/gds_merge.py
 	$(GDS_MERGE) --def $(MATCHER_BUILD)/6_final.def \
 	  $(foreach lef,$(CELL_LEFS) $(PARTITION_LEF_VIEW),--lef $(lef)) \
-	  $(foreach gds,$(CELL_GDS) build/match_partition/6_final.gds,--gds $(gds)) \
+	  $(foreach gds,$(CELL_GDS) $(BUILD)/$(PARTITION_NAME)/6_final.gds,--gds $(gds)) \
 	  --allow-empty 'fakeram*' --out $@ > $(MATCHER_BUILD)/logs/6_gds.log 2>&1 \
 	  || { cat $(MATCHER_BUILD)/logs/6_gds.log; exit 1; }
 	tail -1 $(MATCHER_BUILD)/logs/6_gds.log
@@ -252,12 +258,12 @@ $(PICTURE_DOC_TOP): $(MATCHER_BUILD)/6_final.odb flow/partition/picture.tcl
 	@size=$$(stat -c %s $@); echo "$@: $$size bytes"; \
 	  test $$size -lt 153600 || { echo "$@ is 150 kB or more"; exit 1; }
 
-$(PICTURE_DOC): build/match_partition/6_final.odb flow/partition/picture.tcl
+$(PICTURE_DOC): $(BUILD)/$(PARTITION_NAME)/6_final.odb flow/partition/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_WIDTH=500 \
-	PICTURE_LEFS="$(MACRO_LEFS)" PICTURE_DEF=build/match_partition/6_final.def \
-	PICTURE_PNG=$(realpath build/match_partition)/reports/6_final_doc.png \
-	$(OPENROAD) flow/partition/picture.tcl > build/match_partition/logs/picture_doc.log 2>&1
-	$(SHRINK_PICTURE) build/match_partition/reports/6_final_doc.png -colors 64 -strip $@
+	PICTURE_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(BUILD)/$(PARTITION_NAME)/6_final.def \
+	PICTURE_PNG=$(realpath $(BUILD)/$(PARTITION_NAME))/reports/6_final_doc.png \
+	$(OPENROAD) flow/partition/picture.tcl > $(BUILD)/$(PARTITION_NAME)/logs/picture_doc.log 2>&1
+	$(SHRINK_PICTURE) $(BUILD)/$(PARTITION_NAME)/reports/6_final_doc.png -colors 64 -strip $@
 	@size=$$(stat -c %s $@); echo "$@: $$size bytes"; \
 	  test $$size -lt 153600 || { echo "$@ is 150 kB or more"; exit 1; }
 
@@ -273,7 +279,7 @@ congestion-top: $(MATCHER_BUILD)/3_place.odb $(MATCHER_FLOW)/congestion.tcl
 # The top's abstract and one timing view a corner, each in a session of its
 # own from the constraints without port drivers.
 TOP_VIEWS = $(MATCHER_BUILD)/views
-HANDOFF   = build/handoff
+HANDOFF   = $(BUILD)/handoff$(LEVEL_SUFFIX)
 
 .PHONY: views-top handoff handoff-files handoff-sdc handoff-sdc-bad
 
@@ -284,7 +290,7 @@ $(TOP_VIEWS)/matcher.lef: $(MATCHER_BUILD)/6_final.odb $(MATCHER_FLOW)/views.tcl
 	$(MATCHER_ENV) MATCHER_VIEWS=1 WRITE_LEF=1 $(PNR) $(MATCHER_FLOW)/views.tcl > $(MATCHER_BUILD)/logs/views_lef.log 2>&1
 
 $(TOP_VIEWS)/matcher_%.lib: $(MATCHER_BUILD)/6_final.odb $(MATCHER_FLOW)/views.tcl
-	$(MATCHER_ENV) CORNER=$* PARTITION_LIB=build/match_partition/views/match_partition_$*.lib \
+	$(MATCHER_ENV) CORNER=$* PARTITION_LIB=$(BUILD)/$(PARTITION_NAME)/views/match_partition_$*.lib \
 	  MATCHER_VIEWS=1 WRITE_LEF=0 $(PNR) $(MATCHER_FLOW)/views.tcl > $(MATCHER_BUILD)/logs/views_$*.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -303,13 +309,13 @@ HANDOFF_SDCS    = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MOD
 # Hand-off file, the build file that it copies, and the make target and log
 # of the run that wrote that file
 HANDOFF_COPIES = \
-  match_partition/match_partition.gds      build/match_partition/6_final.gds                gds         build/match_partition/logs/6_gds.log \
-  match_partition/match_partition_synth.v  build/match_partition/1_synth.v                  synth       build/match_partition/logs/1_synth.log \
-  match_partition/match_partition.v        build/match_partition/6_final.v                  final       build/match_partition/logs/6_final.log \
-  match_partition/match_partition.spef     build/match_partition/6_final.spef               final       build/match_partition/logs/6_final.log \
-  match_partition/match_partition.lef      build/match_partition/views/match_partition.lef  views       build/match_partition/logs/views_lef.log \
+  match_partition/match_partition.gds      $(BUILD)/$(PARTITION_NAME)/6_final.gds                gds         $(BUILD)/$(PARTITION_NAME)/logs/6_gds.log \
+  match_partition/match_partition_synth.v  $(BUILD)/$(PARTITION_NAME)/1_synth.v                  synth       $(BUILD)/$(PARTITION_NAME)/logs/1_synth.log \
+  match_partition/match_partition.v        $(BUILD)/$(PARTITION_NAME)/6_final.v                  final       $(BUILD)/$(PARTITION_NAME)/logs/6_final.log \
+  match_partition/match_partition.spef     $(BUILD)/$(PARTITION_NAME)/6_final.spef               final       $(BUILD)/$(PARTITION_NAME)/logs/6_final.log \
+  match_partition/match_partition.lef      $(BUILD)/$(PARTITION_NAME)/views/match_partition.lef  views       $(BUILD)/$(PARTITION_NAME)/logs/views_lef.log \
   $(foreach corner,$(HANDOFF_CORNERS),match_partition/match_partition_$(corner).lib \
-    build/match_partition/views/match_partition_$(corner).lib views build/match_partition/logs/views_$(corner).log) \
+    $(BUILD)/$(PARTITION_NAME)/views/match_partition_$(corner).lib views $(BUILD)/$(PARTITION_NAME)/logs/views_$(corner).log) \
   matcher/matcher.gds                      $(MATCHER_BUILD)/6_final.gds                     gds-top     $(MATCHER_BUILD)/logs/6_gds.log \
   matcher/matcher_synth.v                  $(MATCHER_BUILD)/1_synth.v                       synth-top   $(MATCHER_BUILD)/logs/1_synth.log \
   matcher/matcher.v                        $(MATCHER_BUILD)/6_final.v                       final-top   $(MATCHER_BUILD)/logs/6_final.log \
@@ -358,8 +364,8 @@ HANDOFF_PARTITION_ENV = \
   $(HANDOFF_SDC_ENV) \
   FLOW_DIR=flow/partition \
   PARTITION_MACROS="$(PARTITION_MACROS)" \
-  HANDOFF_NETLIST=build/match_partition/6_final.v \
-  HANDOFF_SPEF=build/match_partition/6_final.spef
+  HANDOFF_NETLIST=$(BUILD)/$(PARTITION_NAME)/6_final.v \
+  HANDOFF_SPEF=$(BUILD)/$(PARTITION_NAME)/6_final.spef
 
 HANDOFF_TOP_ENV = \
   $(HANDOFF_SDC_ENV) \
@@ -412,8 +418,8 @@ handoff-sdc-bad: $(HANDOFF)/match_partition/match_partition_capture.sdc \
 FLOORPLAN_CHECK = $(TOP_SETTINGS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) PARTITION_LEF=$(PARTITION_LEF_VIEW) \
                   openroad -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(MATCHER_BUILD)/3_place.odb build/match_partition/3_place.def
-	CHECK_LEVEL=partition CHECK_DEF=build/match_partition/3_place.def \
+check-floorplan: $(MATCHER_BUILD)/3_place.odb $(BUILD)/$(PARTITION_NAME)/3_place.def
+	CHECK_LEVEL=partition CHECK_DEF=$(BUILD)/$(PARTITION_NAME)/3_place.def \
 	  $(FLOORPLAN_CHECK) > $(MATCHER_BUILD)/logs/check_floorplan_partition.log 2>&1; \
 	  status=$$?; grep '^CHECK' $(MATCHER_BUILD)/logs/check_floorplan_partition.log; test $$status -eq 0
 	CHECK_LEVEL=top CHECK_DEF=$(MATCHER_BUILD)/3_place.def \
@@ -429,16 +435,16 @@ check-floorplan-bad: $(MATCHER_BUILD)/3_place.odb
 	grep -q '^CHECK FAIL top:channels' $(MATCHER_BUILD)/logs/check_floorplan_bad.log
 
 # Constraints and taps of the placed top, as CI runs them
-early-top: $(MATCHER_BUILD)/3_place.odb build/match_partition/views/match_partition_TT.lib \
-           build/match_partition/views/match_partition_FF.lib
-	signoff run signoff/matcher.toml --early $(MATCHER_BUILD)/3_place.def
+early-top: $(MATCHER_BUILD)/3_place.odb $(BUILD)/$(PARTITION_NAME)/views/match_partition_TT.lib \
+           $(BUILD)/$(PARTITION_NAME)/views/match_partition_FF.lib
+	signoff run signoff/$(TOP_NAME).toml --early $(MATCHER_BUILD)/3_place.def
 
 # ----------------------------------------------------------------------------
 # Hold by kind
 # ----------------------------------------------------------------------------
 # Shift hold at FF on the flow's extraction, before and after the ECO stage,
 # with the ECO's new cells traced to the endpoints that they delay
-HOLD_KINDS_ENV = $(MATCHER_ENV) HOLD_LEVEL=matcher CORNER=FF PARTITION_LIB=build/match_partition/views/match_partition_FF.lib \
+HOLD_KINDS_ENV = $(MATCHER_ENV) HOLD_LEVEL=matcher CORNER=FF PARTITION_LIB=$(BUILD)/$(PARTITION_NAME)/views/match_partition_FF.lib \
                  SIGNOFF_MODE=shift HOLD_LIMIT=25 HOLD_REPORTS=$(MATCHER_BUILD)/reports
 
 .PHONY: hold-kinds
