@@ -16,5 +16,6 @@ else
   $(error VARIANT must be empty or lanes8, not '$(VARIANT)')
 endif
 
+BUILD         ?= build
 PARTITION_NAME = match_partition$(LEVEL_SUFFIX)
 TOP_NAME       = matcher$(LEVEL_SUFFIX)

@@ -3,6 +3,9 @@
 # ============================================================================
 
 include tools/shift.mk
+ifndef PARTITION_NAME
+  include flow/variant.mk
+endif
 
 # Netlists default to the latest stage built (make shift-top
 # SHIFT_TOP_NETLIST=build/matcher/4_cts.v runs another)
@@ -21,6 +24,7 @@ SHIFT_BREAK              ?= 2 700
 SHIFT_SWAP               ?= 2 4
 
 SHIFT_MODELS   = $(SHIFT_OUT)/cells/cells.v
+SHIFT_DEFINES  = $(foreach define,$(RTL_DEFINES),$(GATE_DEFINE)$(define))
 SHIFT_SRAMS    = rtl/ram/fakeram7_64x256.sv rtl/ram/fakeram_256x128.sv
 SHIFT_CHECKER  = tests/shift/chain_checker.sv
 
@@ -59,7 +63,7 @@ define SHIFT_RUN
 	  -models $(SHIFT_MODELS) $(SHIFT_SRAMS) -netlist $(4) > $(1)/trace.log 2>&1 || status=1; \
 	cat $(1)/trace.log; \
 	cat $(1)/chains.rpt; \
-	$(GATE_SIMULATE) --top $(3) $(GATE_INCLUDE)$(1) $(SHIFT_MODELS) $(SHIFT_SRAMS) $(4) \
+	$(GATE_SIMULATE) --top $(3) $(GATE_INCLUDE)$(1) $(SHIFT_DEFINES) $(SHIFT_MODELS) $(SHIFT_SRAMS) $(4) \
 	  rtl/matcher_pkg.sv $(SHIFT_CHECKER) tests/shift/$(3).sv > $(1)/shift.log 2>&1 || status=1; \
 	grep 'SHIFT' $(1)/shift.log || tail -20 $(1)/shift.log; \
 	exit $$status
@@ -123,7 +127,7 @@ shift-groups-bad: $(SHIFT_MODELS) $(SHIFT_TOP_NETLIST) $(SHIFT_PARTITION_NETLIST
 define XPROP_RUN
 	mkdir -p $(1)
 	status=0; \
-	$(GATE_SIMULATE) --top $(2) $(SHIFT_MODELS) $(SHIFT_SRAMS) $(3) rtl/matcher_pkg.sv \
+	$(GATE_SIMULATE) --top $(2) $(SHIFT_DEFINES) $(SHIFT_MODELS) $(SHIFT_SRAMS) $(3) rtl/matcher_pkg.sv \
 	  tests/xprop/$(2).sv > $(1)/$(2).log 2>&1 || status=1; \
 	grep 'XPROP' $(1)/$(2).log || tail -20 $(1)/$(2).log; \
 	exit $$status

@@ -3,6 +3,9 @@
 # ============================================================================
 
 include tools/test_modes.mk
+ifndef PARTITION_NAME
+  include flow/variant.mk
+endif
 
 TEST_MODES_OUT   ?= $(BUILD)/test_modes
 TEST_MODES_RTL   ?= rtl

@@ -5,6 +5,8 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core from the trial placement's area at 53%, on the row and site grids
-PARTITION_CORE_WIDTH  = 155.412
-PARTITION_CORE_HEIGHT = 158.49
+# Core from the placed area at 53% (run 014: 5,498 um2 of cells and taps
+# and 7,174 um2 of SRAMs), on the row and site grids, 3 um narrower than
+# tall as in the four-lane build
+PARTITION_CORE_WIDTH  = 153.306
+PARTITION_CORE_HEIGHT = 156.33
