@@ -37,6 +37,84 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates split by place
+# ----------------------------------------------------------------------------
+# A gate whose registers lie further apart than CTS_GATE_SPAN drives them
+# through a subtree of its own, two levels that the whole tree is then
+# balanced to. Such a gate is copied, one copy for each group of registers
+# within the span, each on the same enable and placed at its group's
+# centre. 0 keeps the gates as synthesis left them.
+proc span_groups {points span} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || max($dx, $dy) <= $span} {
+    return [list $points]
+  }
+  set points [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  concat [span_groups [lrange $points 0 [expr {$half - 1}]] $span] \
+         [span_groups [lrange $points $half end] $span]
+}
+
+if {$::env(CTS_GATE_SPAN) > 0} {
+  set span [expr {round($::env(CTS_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
+  set split_gates 0
+  set gate_copies 0
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set points {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+      }
+    }
+    set groups [span_groups $points $span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split_gates
+    set index 0
+    foreach group $groups {
+      set copy $gate
+      if {$index > 0} {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
+        foreach pin {CLK ENA SE} {
+          set net [[$gate findITerm $pin] getNet]
+          if {$net ne "NULL"} {
+            [$copy findITerm $pin] connect $net
+          }
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_part$index"]
+        [$copy findITerm GCLK] connect $net
+        foreach point $group {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr gate_copies
+      }
+      set xs [lmap point $group { lindex $point 1 }]
+      set ys [lmap point $group { lindex $point 2 }]
+      $copy setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+                        [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  detailed_placement
+  puts "cts: $split_gates clock gates split by place, $gate_copies copies"
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 clock_tree_synthesis \

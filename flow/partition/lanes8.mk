@@ -10,3 +10,11 @@
 # tall as in the four-lane build
 PARTITION_CORE_WIDTH  = 153.306
 PARTITION_CORE_HEIGHT = 156.33
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The event buffer's clock gates each drive a word of registers spread over
+# 55 to 77 um; split at 40 um, each copy drives its registers directly
+# (latest sink 206.6 -> 182.1 ps from the pin at SS, run 015)
+CTS_GATE_SPAN         = 40
