@@ -223,10 +223,14 @@ foreach port {core_clk fabric_clk test_clk_0} {
 # leg takes one more where their sum is odd.
 # Each leg out of a fork starts with a smaller inverter, since two inputs
 # at the end of one segment slowed the fork's net by some 10 ps.
+# TOP_TRUNK_ROWS moves the spine legs that many rows off the centre row.
+# The spine's middle rows carry most of its M6 signal routing, and a trunk
+# there found no free track along a whole segment and jogged around the
+# signal wires at some 30 vias a segment.
 set trunk_master  $::env(TOP_TRUNK_BUFFER)
 set trunk_spacing $::env(TOP_TRUNK_SPACING)
 set trunk_x       $::env(TOP_TRUNK_X)
-set trunk_y       [expr {$spine_centre + $row_height / 2}]
+set trunk_y       [expr {$spine_centre + ($::env(TOP_TRUNK_ROWS) + 0.5) * $row_height}]
 lassign [$core_mux getLocation] root_x root_y
 set root_y [microns $root_y]
 

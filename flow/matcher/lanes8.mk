@@ -1,3 +1,13 @@
 # ============================================================================
 # lanes8.mk : eight-lane derivative top-level settings
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+# Rail stacks with 32 nm M6 pads, and the spine trunk two rows inside the
+# spine's south edge, where its M6 tracks are least used (run 016: flat
+# insertion 613.9 -> 574.0 ps at SS, the partition's tree unchanged). The
+# row must lie within the spine's full-width rows.
+TOP_STACK_NARROW_PADS = 1
+TOP_TRUNK_ROWS        = -19

@@ -49,6 +49,54 @@ add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# The rails' stacks get a V5 via whose M6 pad is 54 nm tall, since the
+# generator grows it for M6's minimum area although it joins the V6 via's
+# 32 nm bar, and a 54 nm fill over the whole bar then closes the notches.
+# That bar takes M6's wide-metal spacing, so in most spine rows no track
+# passes both rails' stacks and the spine trunk jogs at every strap.
+# TOP_STACK_NARROW_PADS = 1 trims the pad to the bar, as in the kit's own
+# VIA56, and takes the fill away from these stacks.
+if {$::env(TOP_STACK_NARROW_PADS)} {
+  set trimmed {}
+  foreach via [$block getVias] {
+    if {![$via hasParams]} {
+      continue
+    }
+    set params [$via getViaParams]
+    if {[[$params getCutLayer] getName] eq "V5"} {
+      $params setYTopEnclosure 0
+      $via setViaParams $params
+      lappend trimmed [$via getName]
+    }
+  }
+  set fills 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set stacks [dict create]
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getName] in $trimmed} {
+          dict set stacks [join [$box getViaXY] ,] 1
+        }
+      }
+      set extra {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getWireShapeType] eq "DRCFILL" && [[$box getTechLayer] getName] eq "M6"} {
+          set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {[dict exists $stacks $centre_x,$centre_y]} {
+            lappend extra $box
+          }
+        }
+      }
+      foreach box $extra {
+        odb::dbSBox_destroy $box
+        incr fills
+      }
+    }
+  }
+  puts "grid: M6 pads of [join $trimmed { }] trimmed, $fills fills over them removed"
+}
+
 # ----------------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------------
