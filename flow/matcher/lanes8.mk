@@ -11,3 +11,12 @@
 # row must lie within the spine's full-width rows.
 TOP_STACK_NARROW_PADS = 1
 TOP_TRUNK_ROWS        = -19
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+# The east strip (663.1 to 675.0 um) holds the top's worst own cells, at
+# the spine's east end. Besides its straps at 666.9 um (VSS) and 672.3 um
+# (VDD), one of each net halves the rail to the next strap and to the die
+# edge; east of the last tap, clear of the trunk.
+TOP_EAST_STRAPS       = VDD 664.5 VSS 674.1

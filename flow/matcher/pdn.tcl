@@ -32,6 +32,17 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8  -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 8.0   -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 8.0   -offset 2.0
 
+# Extra M7 straps in the east strip, as net and x in um from the die's
+# west edge. The top's worst own cell lies at the spine's east end, whose
+# rail runs to a strap of its net up to 21.6 um away; a strap of the other
+# net between the last two carries its current. The strip lies east of
+# the spine trunk's last tap, so its via stacks leave the trunk's tracks
+# free.
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+foreach {net x} $::env(TOP_EAST_STRAPS) {
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $die_width -offset $x -nets $net
+}
+
 # V6 and V8 cuts are spread beyond the LEF's spacing, which the kit's layout
 # rules would otherwise flag (45 nm between V6 cuts where the LEF allows 34).
 add_pdn_connect -grid top -layers {M1 M2}
