@@ -27,6 +27,14 @@ CLOCK_SEGMENT_LIMIT             = 385
 CLOCK_PARTITION_INSERTION_LIMIT = 185
 CLOCK_PARTITION_SKEW_LIMIT      = 50
 
+# The eight-lane derivative's budget: 15 ps under the requirement's 595 ps
+# at every flop, split as its trials measured the two levels
+ifeq ($(VARIANT),lanes8)
+  CLOCK_INSERTION_LIMIT           = 580
+  CLOCK_SEGMENT_LIMIT             = 390
+  CLOCK_PARTITION_INSERTION_LIMIT = 190
+endif
+
 # Shift group of partitions 0 to 7, as in the top's constraints
 SHIFT_GROUPS    = 0 2 1 3 2 0 3 1
 
