@@ -22,8 +22,14 @@ module match_dedup
   output logic                        event_overflow
 );
 
-  localparam int LOOKUPS = 8;
-  localparam int PACK    = 12;
+  // With eight lanes the output has no cycle for a beat that is not full,
+  // so only an event's final beat may be partial. The packer then holds four
+  // more IDs, which lets the lookup stage run ahead of sparse groups.
+  localparam bit HOLD_PARTIAL = LANES >= 8;
+
+  localparam int LOOKUPS    = 8;
+  localparam int PACK       = HOLD_PARTIAL ? 16 : 12;
+  localparam int PACK_BITS  = $clog2(PACK + 1);
 
   logic hold;
 
@@ -240,10 +246,10 @@ module match_dedup
   // Packer
   // --------------------------------------------------------------------------
   logic [PACK-1:0][SUB_ID_BITS-1:0] pack_id;
-  logic [3:0]                       pack_count;
+  logic [PACK_BITS-1:0]             pack_count;
   logic                             pack_closing;
   logic [PACK-1:0][SUB_ID_BITS-1:0] combined;
-  logic [3:0]                       combined_count;
+  logic [PACK_BITS-1:0]             combined_count;
   logic                             event_end;
   logic                             no_join;
   logic                             full_beat;
@@ -253,43 +259,57 @@ module match_dedup
   logic [TAG_BITS-1:0]              tag;
   match_beat_t                      emit_beat;
 
-  // the packer keeps at most four IDs between groups, so a group of eight fits
-  assign hold = (pack_count > 4'd4) | pack_closing;
+  // the packer keeps at most PACK - 8 IDs between groups, so a group of eight fits
+  assign hold = (pack_count > PACK_BITS'(PACK - LOOKUPS)) | pack_closing;
 
-  logic [PACK-1:0][3:0] pack_offset;
+  logic [PACK-1:0][PACK_BITS-1:0] pack_offset;
 
   always_comb begin
     for (int j = 0; j < PACK; j++) begin
-      pack_offset[j] = 4'(j) - pack_count;
+      pack_offset[j] = PACK_BITS'(j) - pack_count;
       combined[j]    = '0;
-      if (4'(j) < pack_count) begin
+      if (PACK_BITS'(j) < pack_count) begin
         combined[j] = pack_id[j];
-      end else if (consume & (pack_offset[j] < 4'(LOOKUPS))) begin
+      end else if (consume & (pack_offset[j] < PACK_BITS'(LOOKUPS))) begin
         combined[j] = dense[pack_offset[j][2:0]];
       end
     end
   end
 
   // both counts are prepared from the registers, and consume picks one
-  logic [3:0] joined_count;
+  logic [PACK_BITS-1:0] joined_count;
 
-  assign joined_count   = pack_count + stage_total;
+  assign joined_count   = pack_count + PACK_BITS'(stage_total);
   assign combined_count = consume ? joined_count : pack_count;
-  assign full_beat      = consume ? (joined_count >= 4'd4) : (pack_count >= 4'd4);
   assign event_end      = pack_closing | (consume & stage_last);
+  assign emit_last      = event_end & (combined_count <= PACK_BITS'(4));
 
-  // A partial beat waits only while the lookup stage takes IDs of its event,
-  // which reach the packer next cycle. Repeats among them are not yet known.
-  assign no_join   = ~(lookup_take & (|lookup_valid));
-  assign emit      = ~skid_valid & (full_beat | event_end | ((combined_count != 4'd0) & no_join));
-  assign emit_last = event_end & (combined_count <= 4'd4);
+  if (HOLD_PARTIAL) begin : g_hold_partial
+    // A full beat leaves before its event ends only while the lookup stage
+    // keeps another ID of the event, which reaches the packer next cycle, so
+    // the final beat is never empty.
+    logic ids_follow;
+
+    assign ids_follow = lookup_take & (|lookup_keep);
+    assign full_beat  = consume ? (joined_count > PACK_BITS'(4)) | ((joined_count == PACK_BITS'(4)) & ids_follow)
+                                : (pack_count > PACK_BITS'(4)) | ((pack_count == PACK_BITS'(4)) & ids_follow);
+    assign no_join    = 1'b0;
+    assign emit       = ~skid_valid & (full_beat | event_end);
+  end else begin : g_send_partial
+    // A partial beat waits only while the lookup stage takes IDs of its
+    // event, which reach the packer next cycle. Repeats among them are not
+    // yet known.
+    assign full_beat = consume ? (joined_count >= PACK_BITS'(4)) : (pack_count >= PACK_BITS'(4));
+    assign no_join   = ~(lookup_take & (|lookup_valid));
+    assign emit      = ~skid_valid & (full_beat | event_end | ((combined_count != '0) & no_join));
+  end
 
   always_comb begin
     emit_beat      = '0;
     emit_beat.tag  = tag;
     emit_beat.last = emit_last;
     for (int i = 0; i < 4; i++) begin
-      if (4'(i) < combined_count) begin
+      if (PACK_BITS'(i) < combined_count) begin
         emit_beat.slot_valid[i]                     = 1'b1;
         emit_beat.ids[i*SUB_ID_BITS +: SUB_ID_BITS] = combined[i];
       end
@@ -308,12 +328,12 @@ module match_dedup
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pack_count   <= 4'd0;
+      pack_count   <= '0;
       pack_closing <= 1'b0;
       tag          <= '0;
     end else begin
       if (emit) begin
-        pack_count <= full_beat ? combined_count - 4'd4 : 4'd0;
+        pack_count <= full_beat ? combined_count - PACK_BITS'(4) : '0;
       end else begin
         pack_count <= combined_count;
       end

@@ -35,6 +35,10 @@ module merge_node
   // so a beat can leave in the cycle it arrives and a node costs one cycle.
   // The ready outputs are registered and leave room for the beats in flight.
 
+  // With eight lanes an empty beat is folded into its event's end, and an
+  // ID beat that may be the event's final one is kept back to take the flag.
+  localparam bit FOLD_EMPTY = LANES >= 8;
+
   logic       east_load;
   logic [1:0] west_pick;
   logic       south_pick;
@@ -191,11 +195,6 @@ module merge_node
   assign eligible_south = ~south_done & south_candidate_valid;
   assign eligible_north = ~north_done & north_candidate_valid;
 
-  assign west_pick[0] = east_load & eligible_west0;
-  assign west_pick[1] = east_load & eligible_west1;
-  assign south_pick   = east_load & eligible_south & ~eligible_west1;
-  assign north_pick   = east_load & eligible_north & ~(eligible_west0 & (eligible_west1 | eligible_south));
-
   assign west_done_next  = ~WEST | west_done | (west_pick[0] & west_candidate[0].last) | (west_pick[1] & west_candidate[1].last);
   assign south_done_next = south_done | (south_pick & south_candidate.last);
   assign north_done_next = north_done | (north_pick & north_candidate.last);
@@ -225,36 +224,189 @@ module merge_node
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
-  // Only the final beat of an event keeps its last flag and carries the
-  // event's overflow. Every beat picked in a completing cycle is a last beat,
-  // so the final one is the higher lane.
   result_beat_t [1:0] lane_beat;
   logic [1:0]         lane_valid;
+  result_beat_t [1:0] out_beat;
+  logic [1:0]         out_valid;
 
-  always_comb begin
-    if (eligible_west0) begin
-      lane_beat[0] = west_candidate[0];
-    end else if (eligible_south) begin
-      lane_beat[0] = south_candidate;
-    end else begin
-      lane_beat[0] = north_candidate;
+  if (FOLD_EMPTY) begin : g_fold
+    // An empty beat is taken without a lane, so ends that arrive together
+    // with an ID beat complete the event in the same cycle.
+    logic [3:0]         candidate_empty;
+    logic [3:0]         candidate_id;
+    result_beat_t [3:0] candidate;
+    logic               south_fits;
+    logic               north_fits;
+
+    assign candidate       = {north_candidate, south_candidate, west_candidate[1], west_candidate[0]};
+    assign candidate_empty = {north_candidate.slot_valid == '0, south_candidate.slot_valid == '0,
+                              west_candidate[1].slot_valid == '0, west_candidate[0].slot_valid == '0};
+
+    assign south_fits = ~(candidate_id[0] & candidate_id[1]);
+    assign north_fits = ~(candidate_id[0] & candidate_id[1]) & ~(candidate_id[0] & candidate_id[2]) & ~(candidate_id[1] & candidate_id[2]);
+
+    assign candidate_id[0] = eligible_west0 & ~candidate_empty[0];
+    assign candidate_id[1] = eligible_west1 & ~candidate_empty[1];
+    assign candidate_id[2] = eligible_south & ~candidate_empty[2] & south_fits;
+    assign candidate_id[3] = eligible_north & ~candidate_empty[3] & north_fits;
+
+    assign west_pick[0] = east_load & eligible_west0;
+    assign west_pick[1] = east_load & eligible_west1;
+    assign south_pick   = east_load & eligible_south & (candidate_empty[2] | south_fits);
+    assign north_pick   = east_load & eligible_north & (candidate_empty[3] | north_fits);
+
+    // the ID beats taken, at most two, in lane order
+    always_comb begin
+      lane_beat  = '0;
+      lane_valid = 2'b00;
+      for (int c = 0; c < 4; c++) begin
+        if (candidate_id[c]) begin
+          lane_beat[lane_valid[0]] = candidate[c];
+          lane_valid               = {lane_valid[0], 1'b1};
+        end
+      end
     end
 
-    if (eligible_west1) begin
-      lane_beat[1] = west_candidate[1];
-    end else if (eligible_west0 & eligible_south) begin
-      lane_beat[1] = south_candidate;
-    end else begin
-      lane_beat[1] = north_candidate;
+    // Every source ends an event on an ID beat or sends one empty beat. An ID
+    // beat that is not its source's last, or one waiting for a lane, shows
+    // that another ID beat will come. Without one, the newest ID beat is kept
+    // until the next is taken or the event completes. A final beat that finds
+    // both lanes taken is kept closed and leads the next pair. A source that
+    // breaks the rule costs an empty last beat, never a wrong stream.
+    result_beat_t       keep_beat;
+    logic               keep_valid;
+    logic               keep_closed;
+    result_beat_t       keep_beat_next;
+    logic               keep_valid_next;
+    logic               keep_closed_next;
+    logic               event_overflow;
+    logic [3:0]         candidate_last;
+    logic               more_ids;
+    result_beat_t [2:0] ordered;
+    logic [1:0]         ordered_count;
+    result_beat_t [2:0] event_beat;
+    logic [1:0]         event_count;
+    result_beat_t [2:0] sent_beat;
+    logic [1:0]         sent_count;
+
+    assign event_overflow = overflow_seen | picked_overflow;
+    assign candidate_last = {north_candidate.last, south_candidate.last, west_candidate[1].last, west_candidate[0].last};
+    // a second west beat taken answers for the first one
+    assign more_ids       = (eligible_west1 ? candidate_id[1] & ~candidate_last[1] : candidate_id[0] & ~candidate_last[0]) |
+                            |(candidate_id[3:2] & ~candidate_last[3:2]) |
+                            |({eligible_north, eligible_south} & ~candidate_empty[3:2] & ~candidate_id[3:2]);
+
+    // ID beats of the current event in hand, oldest first
+    always_comb begin
+      if (keep_valid & ~keep_closed) begin
+        ordered       = {lane_beat, keep_beat};
+        ordered_count = 2'd1 + 2'(lane_valid[0]) + 2'(lane_valid[1]);
+      end else begin
+        ordered       = {keep_beat, lane_beat};
+        ordered_count = 2'(lane_valid[0]) + 2'(lane_valid[1]);
+      end
+      for (int b = 0; b < 3; b++) begin
+        ordered[b].last     = 1'b0;
+        ordered[b].overflow = 1'b0;
+      end
     end
 
-    lane_valid[0] = eligible_west0 | eligible_south | eligible_north;
-    lane_valid[1] = eligible_west1 | (eligible_west0 & (eligible_south | eligible_north)) | (eligible_south & eligible_north);
+    // beats of the current event that leave, and the one kept back
+    always_comb begin
+      event_beat      = ordered;
+      event_count     = '0;
+      keep_beat_next  = keep_beat;
+      keep_valid_next = 1'b0;
 
-    lane_beat[0].last     = complete & ~lane_valid[1];
-    lane_beat[1].last     = complete;
-    lane_beat[0].overflow = complete & ~lane_valid[1] & (overflow_seen | picked_overflow);
-    lane_beat[1].overflow = complete & (overflow_seen | picked_overflow);
+      if (complete) begin
+        event_count = (ordered_count == 2'd0) ? 2'd1 : ordered_count;
+        if (ordered_count == 2'd0) begin
+          event_beat[0] = '0;
+        end
+        for (int b = 0; b < 3; b++) begin
+          if (2'(b + 1) == event_count) begin
+            event_beat[b].last     = 1'b1;
+            event_beat[b].overflow = event_overflow;
+          end
+        end
+      end else if (ordered_count != 2'd0) begin
+        if (~more_ids | (ordered_count == 2'd3)) begin
+          event_count     = ordered_count - 2'd1;
+          keep_beat_next  = ordered[ordered_count - 2'd1];
+          keep_valid_next = 1'b1;
+        end else begin
+          event_count     = ordered_count;
+        end
+      end
+    end
+
+    // a closed beat leads, and a third beat is kept closed
+    always_comb begin
+      if (keep_closed) begin
+        sent_beat  = {event_beat[1:0], keep_beat};
+        sent_count = event_count + 2'd1;
+      end else begin
+        sent_beat  = event_beat;
+        sent_count = event_count;
+      end
+
+      out_beat         = sent_beat[1:0];
+      out_valid        = {sent_count >= 2'd2, sent_count != 2'd0};
+      keep_closed_next = sent_count == 2'd3;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        keep_valid  <= 1'b0;
+        keep_closed <= 1'b0;
+      end else if (east_load) begin
+        keep_valid  <= keep_valid_next | keep_closed_next;
+        keep_closed <= keep_closed_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (east_load) begin
+        keep_beat <= keep_closed_next ? sent_beat[2] : keep_beat_next;
+      end
+    end
+  end else begin : g_forward
+    assign west_pick[0] = east_load & eligible_west0;
+    assign west_pick[1] = east_load & eligible_west1;
+    assign south_pick   = east_load & eligible_south & ~eligible_west1;
+    assign north_pick   = east_load & eligible_north & ~(eligible_west0 & (eligible_west1 | eligible_south));
+
+    // Only the final beat of an event keeps its last flag and carries the
+    // event's overflow. Every beat picked in a completing cycle is a last
+    // beat, so the final one is the higher lane.
+    always_comb begin
+      if (eligible_west0) begin
+        lane_beat[0] = west_candidate[0];
+      end else if (eligible_south) begin
+        lane_beat[0] = south_candidate;
+      end else begin
+        lane_beat[0] = north_candidate;
+      end
+
+      if (eligible_west1) begin
+        lane_beat[1] = west_candidate[1];
+      end else if (eligible_west0 & eligible_south) begin
+        lane_beat[1] = south_candidate;
+      end else begin
+        lane_beat[1] = north_candidate;
+      end
+
+      lane_valid[0] = eligible_west0 | eligible_south | eligible_north;
+      lane_valid[1] = eligible_west1 | (eligible_west0 & (eligible_south | eligible_north)) | (eligible_south & eligible_north);
+
+      lane_beat[0].last     = complete & ~lane_valid[1];
+      lane_beat[1].last     = complete;
+      lane_beat[0].overflow = complete & ~lane_valid[1] & (overflow_seen | picked_overflow);
+      lane_beat[1].overflow = complete & (overflow_seen | picked_overflow);
+    end
+
+    assign out_beat  = lane_beat;
+    assign out_valid = lane_valid;
   end
 
   // --------------------------------------------------------------------------
@@ -264,14 +416,14 @@ module merge_node
     if (!rst_n) begin
       east_valid <= 2'b00;
     end else if (east_load) begin
-      east_valid <= lane_valid;
+      east_valid <= out_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (east_load & lane_valid[l]) begin
-        east_beat[l] <= lane_beat[l];
+      if (east_load & out_valid[l]) begin
+        east_beat[l] <= out_beat[l];
       end
     end
   end

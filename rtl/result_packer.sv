@@ -87,8 +87,14 @@ module result_packer
   // ------------------------------------------------------------------------
   // Beat decision
   // ------------------------------------------------------------------------
-  // A partial beat waits only while IDs of its event are one cycle away, so
-  // the first IDs of an event are never held back until its end.
+  // With four lanes a partial beat waits only while IDs of its event are one
+  // cycle away, so the first IDs of an event are never held back until its
+  // end. With eight lanes a beat leaves only once an ID beyond it arrives or
+  // its event ends, so every beat but the last is full and the last flag
+  // rides on an ID beat. A cluster read in one cycle brings its end with its
+  // IDs, so the latency case does not wait.
+  localparam bit HOLD_PARTIAL = LANES >= 8;
+
   result_beat_t                         beat;
   logic                                 beat_valid;
   logic [HELD_BITS-1:0]                 beat_count;
@@ -97,44 +103,87 @@ module result_packer
   logic                                 held_closed_next;
   logic                                 held_overflow_next;
 
-  always_comb begin
-    beat               = '0;
-    beat_valid         = 1'b0;
-    beat_count         = '0;
-    held_id_next       = low_id;
-    held_count_next    = '0;
-    held_closed_next   = 1'b0;
-    held_overflow_next = 1'b0;
+  if (HOLD_PARTIAL) begin : g_hold_partial
+    always_comb begin
+      beat               = '0;
+      beat_valid         = 1'b0;
+      beat_count         = '0;
+      held_id_next       = low_id;
+      held_count_next    = '0;
+      held_closed_next   = 1'b0;
+      held_overflow_next = 1'b0;
 
-    if (held_closed) begin
-      beat_valid         = 1'b1;
-      beat_count         = held_count;
-      beat.ids           = held_id;
-      beat.last          = 1'b1;
-      beat.overflow      = held_overflow;
-      held_count_next    = input_count;
-      held_closed_next   = event_end;
-      held_overflow_next = event_overflow;
-    end else if (total > TOTAL_BITS'(BEAT_IDS)) begin
-      beat_valid         = 1'b1;
-      beat_count         = HELD_BITS'(BEAT_IDS);
-      beat.ids           = low_id;
-      held_id_next       = high_id;
-      held_count_next    = HELD_BITS'(total - TOTAL_BITS'(BEAT_IDS));
-      held_closed_next   = event_end;
-      held_overflow_next = event_overflow;
-    end else if (event_end || total == TOTAL_BITS'(BEAT_IDS) || (total != '0 && !more_ids)) begin
-      beat_valid         = 1'b1;
-      beat_count         = HELD_BITS'(total);
-      beat.ids           = low_id;
-      beat.last          = event_end;
-      beat.overflow      = event_end & event_overflow;
-    end else begin
-      held_count_next    = HELD_BITS'(total);
+      if (held_closed) begin
+        beat_valid         = 1'b1;
+        beat_count         = held_count;
+        beat.ids           = held_id;
+        beat.last          = 1'b1;
+        beat.overflow      = held_overflow;
+        held_count_next    = input_count;
+        held_closed_next   = event_end;
+        held_overflow_next = event_overflow;
+      end else if (total > TOTAL_BITS'(BEAT_IDS)) begin
+        beat_valid         = 1'b1;
+        beat_count         = HELD_BITS'(BEAT_IDS);
+        beat.ids           = low_id;
+        held_id_next       = high_id;
+        held_count_next    = HELD_BITS'(total - TOTAL_BITS'(BEAT_IDS));
+        held_closed_next   = event_end;
+        held_overflow_next = event_overflow;
+      end else if (event_end) begin
+        beat_valid         = 1'b1;
+        beat_count         = HELD_BITS'(total);
+        beat.ids           = low_id;
+        beat.last          = 1'b1;
+        beat.overflow      = event_overflow;
+      end else begin
+        held_count_next    = HELD_BITS'(total);
+      end
+
+      for (int s = 0; s < BEAT_IDS; s++) begin
+        beat.slot_valid[s] = HELD_BITS'(s) < beat_count;
+      end
     end
+  end else begin : g_send_partial
+    always_comb begin
+      beat               = '0;
+      beat_valid         = 1'b0;
+      beat_count         = '0;
+      held_id_next       = low_id;
+      held_count_next    = '0;
+      held_closed_next   = 1'b0;
+      held_overflow_next = 1'b0;
 
-    for (int s = 0; s < BEAT_IDS; s++) begin
-      beat.slot_valid[s] = HELD_BITS'(s) < beat_count;
+      if (held_closed) begin
+        beat_valid         = 1'b1;
+        beat_count         = held_count;
+        beat.ids           = held_id;
+        beat.last          = 1'b1;
+        beat.overflow      = held_overflow;
+        held_count_next    = input_count;
+        held_closed_next   = event_end;
+        held_overflow_next = event_overflow;
+      end else if (total > TOTAL_BITS'(BEAT_IDS)) begin
+        beat_valid         = 1'b1;
+        beat_count         = HELD_BITS'(BEAT_IDS);
+        beat.ids           = low_id;
+        held_id_next       = high_id;
+        held_count_next    = HELD_BITS'(total - TOTAL_BITS'(BEAT_IDS));
+        held_closed_next   = event_end;
+        held_overflow_next = event_overflow;
+      end else if (event_end || total == TOTAL_BITS'(BEAT_IDS) || (total != '0 && !more_ids)) begin
+        beat_valid         = 1'b1;
+        beat_count         = HELD_BITS'(total);
+        beat.ids           = low_id;
+        beat.last          = event_end;
+        beat.overflow      = event_end & event_overflow;
+      end else begin
+        held_count_next    = HELD_BITS'(total);
+      end
+
+      for (int s = 0; s < BEAT_IDS; s++) begin
+        beat.slot_valid[s] = HELD_BITS'(s) < beat_count;
+      end
     end
   end
 

@@ -9,6 +9,10 @@ module match_dedup_tb;
   localparam int EVENTS   = 2500;
   localparam int WATCHDOG = 600000;
 
+  // eight lanes: partitions send full beats and end on an ID beat, and the
+  // output carries 4 IDs in every beat but an event's last
+  localparam bit HOLD_PARTIAL = LANES >= 8;
+
   // ------------------------------------------------------------------------
   // Device under test: four merge nodes and the deduplication
   // ------------------------------------------------------------------------
@@ -100,7 +104,8 @@ module match_dedup_tb;
   // ------------------------------------------------------------------------
   // mode 0 few IDs from a small pool, 1 rated (32 distinct IDs in at most 16
   // beats), 2 many IDs with repeats (often over 32 distinct), 3 heavy repeats,
-  // 4 empty, 5 one ID in one partition
+  // 4 empty, 5 one ID in one partition, 6 fourteen distinct IDs in six
+  // partitions
   result_beat_t partition_queue [PARTITIONS][$];
   int           event_ids [$][$];
   logic         event_exact [$];
@@ -132,6 +137,21 @@ module match_dedup_tb;
       5 : begin
         ids[single_partition].push_back(int'(random_below(4096)));
       end
+      6 : begin
+        int first;
+        int chosen [$];
+        first = int'(random_below(4096 - 14));
+        while (chosen.size() < 6) begin
+          int p;
+          p = int'(random_below(PARTITIONS));
+          if (!(p inside {chosen})) begin
+            chosen.push_back(p);
+          end
+        end
+        for (int i = 0; i < 14; i++) begin
+          ids[chosen[(i < 6) ? i : random_below(6)]].push_back(first + i);
+        end
+      end
       default : begin
         int total;
         total = (mode == 2) ? 20 + int'(random_below(50)) : int'(random_below(mode == 3 ? 30 : 12));
@@ -152,7 +172,7 @@ module match_dedup_tb;
         beat = '0;
         for (int i = 0; i < 4; i++) begin
           logic fill;
-          fill = (mode == 1) ? 1'b1 : random_below(5) != 0;
+          fill = (mode == 1 || HOLD_PARTIAL) ? 1'b1 : random_below(5) != 0;
           if (fill && taken < ids[p].size()) begin
             beat.slot_valid[i]                     = 1'b1;
             beat.ids[i*SUB_ID_BITS +: SUB_ID_BITS] = 12'(ids[p][taken]);
@@ -160,7 +180,7 @@ module match_dedup_tb;
             taken++;
           end
         end
-        beat.last     = (taken == ids[p].size()) && (mode == 1 || random_below(3) != 0);
+        beat.last     = (taken == ids[p].size()) && (mode == 1 || HOLD_PARTIAL || random_below(3) != 0);
         beat.overflow = beat.last & partition_flag[p];
         partition_queue[p].push_back(beat);
         if (beat.last) begin
@@ -207,6 +227,7 @@ module match_dedup_tb;
   // ------------------------------------------------------------------------
   match_beat_t beat;
   int          seen_ids [$];
+  int          seen_beats = 0;
   int          events_done = 0;
   int          overflow_pulses = 0;
   int          repeats_in_overflow = 0;
@@ -237,7 +258,11 @@ module match_dedup_tb;
       end
 
       if (match_valid && match_ready) begin
+        seen_beats++;
         check(beat.tag == 8'(events_done), $sformatf("tag of event %0d", events_done));
+        if (HOLD_PARTIAL && !beat.last) begin
+          check(beat.slot_valid == 4'b1111, $sformatf("event %0d beat before the last is full", events_done));
+        end
         check(beat.reserved == 3'd0, "reserved bits zero");
         for (int i = 0; i < 4; i++) begin
           if (beat.slot_valid[i]) begin
@@ -264,7 +289,12 @@ module match_dedup_tb;
               repeats_in_overflow += seen_ids.size() - unique_seen.size();
             end
           end
+          if (HOLD_PARTIAL) begin
+            check(seen_beats == ((seen_ids.size() == 0) ? 1 : (seen_ids.size() + 3) / 4),
+                  $sformatf("event %0d in %0d beats for %0d IDs", events_done, seen_beats, seen_ids.size()));
+          end
           seen_ids.delete();
+          seen_beats = 0;
           events_done++;
         end
       end
@@ -288,6 +318,11 @@ module match_dedup_tb;
     longint start;
     int     latency;
     int     worst_latency;
+    int     seed;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ seed;
+    end
 
     rst_n = 1'b0;
     held  = 1'b0;
@@ -315,6 +350,30 @@ module match_dedup_tb;
     end
     wait_events(events_added, WATCHDOG);
     $display("FIGURE return_cycles_per_event %0.2f", real'(cycle - start) / 200.0);
+    if (HOLD_PARTIAL) begin
+      check(real'(cycle - start) / 200.0 <= 8.1, "rated events close to one output beat a cycle");
+    end
+
+    // the two cases of the eight-lane return path: 14 IDs in six partitions,
+    // and 32 IDs with the partitions' beats spread over cycles
+    if (HOLD_PARTIAL) begin
+      start = cycle;
+      for (int e = 0; e < 200; e++) begin
+        add_event(6, 0);
+      end
+      wait_events(events_added, WATCHDOG);
+      $display("six partitions, 14 IDs: %0.2f cycles an event", real'(cycle - start) / 200.0);
+      check(real'(cycle - start) / 200.0 <= 8.0, "14 IDs within the eight-lane pace");
+
+      source_percent = 30;
+      start          = cycle;
+      for (int e = 0; e < 200; e++) begin
+        add_event(1, 0);
+      end
+      wait_events(events_added, WATCHDOG);
+      $display("32 IDs spread over cycles: %0.2f cycles an event", real'(cycle - start) / 200.0);
+      source_percent = 100;
+    end
 
     // latency from a partition's result port, one ID in each partition in turn
     worst_latency = 0;

@@ -8,6 +8,9 @@ module merge_node_tb;
   localparam int EVENTS   = 3000;
   localparam int WATCHDOG = 400000;
 
+  // eight lanes: empty beats are folded into the event's end
+  localparam bit FOLD_EMPTY = LANES >= 8;
+
   // ------------------------------------------------------------------------
   // Device under test
   // ------------------------------------------------------------------------
@@ -101,30 +104,95 @@ module merge_node_tb;
   endfunction
 
   int max_beats = 4;
+  int beats_in  = 0;
+
+  task automatic push_source(input int source, input result_beat_t beat);
+    beats_in++;
+    case (source)
+      0       : west_queue.push_back(beat);
+      1       : south_queue.push_back(beat);
+      default : north_queue.push_back(beat);
+    endcase
+  endtask
+
+  // with the fold, an event leaves as its ID beats, or as one empty beat
+  task automatic expect_event(input logic [51:0] beats [$], input logic overflow);
+    logic [51:0] kept [$];
+    if (FOLD_EMPTY) begin
+      foreach (beats[i]) begin
+        if (beats[i][51:48] != 4'd0) begin
+          kept.push_back(beats[i]);
+        end
+      end
+      if (kept.size() == 0) begin
+        kept.push_back('0);
+      end
+    end else begin
+      kept = beats;
+    end
+    expected_beats.push_back(kept);
+    expected_overflow.push_back(overflow);
+  endtask
+
+  // Eight-lane sources send ID beats and put the last flag on an ID beat,
+  // or send one empty beat. Free sources may send empty beats anywhere.
+  bit free_sources = 1'b0;
 
   task automatic add_event();
     logic [51:0] beats [$];
     logic        overflow;
     overflow = 1'b0;
     for (int source = 0; source < 3; source++) begin
-      int count;
+      int   count;
       logic source_overflow;
+      logic source_empty;
       count           = int'(random_below(max_beats + 1));
       source_overflow = random_below(8) == 0;
       overflow        = overflow | source_overflow;
+      source_empty    = FOLD_EMPTY && !free_sources && random_below(4) == 0;
+      if (source_empty) begin
+        count = 0;
+      end
       for (int b = 0; b <= count; b++) begin
         result_beat_t beat;
         beat = random_beat(b == count, source_overflow);
+        if (source_empty) begin
+          beat.slot_valid = '0;
+          beat.ids        = '0;
+        end else if (FOLD_EMPTY && !free_sources && beat.slot_valid == '0) begin
+          beat.slot_valid[random_below(4)] = 1'b1;
+        end
         beats.push_back({beat.slot_valid, beat.ids});
-        case (source)
-          0       : west_queue.push_back(beat);
-          1       : south_queue.push_back(beat);
-          default : north_queue.push_back(beat);
-        endcase
+        push_source(source, beat);
       end
     end
-    expected_beats.push_back(beats);
-    expected_overflow.push_back(overflow);
+    expect_event(beats, overflow);
+  endtask
+
+  // Eight-lane sources: full beats, the last one holding an ID, or one empty
+  // last beat for a source without IDs.
+  task automatic add_full_event(input int west_beats, input int south_beats, input int north_beats);
+    logic [51:0] beats [$];
+    int          count [3];
+    count = '{west_beats, south_beats, north_beats};
+    for (int source = 0; source < 3; source++) begin
+      for (int b = 0; b < ((count[source] == 0) ? 1 : count[source]); b++) begin
+        result_beat_t beat;
+        beat = random_beat(b == count[source] - 1 || count[source] == 0, 1'b0);
+        if (count[source] == 0) begin
+          beat.slot_valid = '0;
+          beat.ids        = '0;
+        end else begin
+          beat.slot_valid = '1;
+          for (int i = 0; i < 4; i++) begin
+            beat.ids[i*SUB_ID_BITS +: SUB_ID_BITS] = 12'(random_below(4096));
+          end
+        end
+        beats.push_back({beat.slot_valid, beat.ids});
+        push_source(source, beat);
+      end
+    end
+    expect_event(beats, 1'b0);
   endtask
 
   // ------------------------------------------------------------------------
@@ -227,12 +295,22 @@ module merge_node_tb;
             beats_out++;
             seen_beats.push_back({beat.slot_valid, beat.ids});
             check(!beat.overflow || beat.last, "overflow only on the final beat");
-            if (l == 0 && east_valid[1]) begin
+            if (FOLD_EMPTY && !free_sources) begin
+              check(beat.slot_valid != '0 || (beat.last && seen_beats.size() == 1), "empty beat only as an event's single beat");
+            end
+            if (FOLD_EMPTY && free_sources) begin
+              check(beat.slot_valid != '0 || beat.last, "empty beat only as an event's last beat");
+            end
+            if (l == 0 && east_valid[1] && !FOLD_EMPTY) begin
               check(!beat.last, "final beat in the higher lane");
             end
             if (beat.last) begin
               check(expected_beats.size() != 0, "event expected");
               if (expected_beats.size() != 0) begin
+                // free sources may leave an empty last beat where no ID beat was kept
+                if (FOLD_EMPTY && free_sources && seen_beats.size() > 1 && seen_beats[$] == '0) begin
+                  void'(seen_beats.pop_back());
+                end
                 check(same_beats(seen_beats, expected_beats.pop_front()), $sformatf("event %0d beats match", events_done));
                 check(beat.overflow == expected_overflow.pop_front(), "event overflow");
               end
@@ -266,6 +344,11 @@ module merge_node_tb;
   initial begin
     int start_cycle;
     int cycles;
+    int seed;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ seed;
+    end
 
     rst_n = 1'b0;
     held  = 1'b0;
@@ -280,7 +363,7 @@ module merge_node_tb;
     sink_percent   = 100;
     max_beats      = 6;
     cycles         = 0;
-    start_cycle    = beats_out;
+    start_cycle    = beats_in;
     for (int e = 0; e < 200; e++) begin
       add_event();
     end
@@ -288,14 +371,83 @@ module merge_node_tb;
       @(posedge clk);
       cycles++;
     end
-    $display("full rate: %0d beats in %0d cycles", beats_out - start_cycle, cycles);
-    check(real'(beats_out - start_cycle) / real'(cycles) > 1.6, "close to two beats a cycle");
+    $display("full rate: %0d beats taken in %0d cycles", beats_in - start_cycle, cycles);
+    check(real'(beats_in - start_cycle) / real'(cycles) > 1.6, "close to two beats a cycle");
+
+    // eight-lane pace: fourteen full beats an event, spread over the sources
+    if (FOLD_EMPTY) begin
+      cycles = 0;
+      for (int e = 0; e < 200; e++) begin
+        case (e % 4)
+          0       : add_full_event(10, 2, 2);
+          1       : add_full_event(12, 1, 1);
+          2       : add_full_event(7, 7, 0);
+          default : add_full_event(0, 7, 7);
+        endcase
+      end
+      while (expected_beats.size() != 0 && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      $display("eight-lane pace: %0.3f cycles an event", real'(cycles) / 200.0);
+      check(real'(cycles) / 200.0 <= 8.0, "fourteen ID beats an event within eight cycles");
+    end
+
+    // first ID to the east, with the other sources' ends in the same cycle
+    // and with the west end one cycle late
+    for (int late = 0; late < 2; late++) begin
+      result_beat_t beat;
+      logic [51:0]  content [$];
+      int           delay;
+      repeat (20) @(posedge clk);
+      @(negedge clk);
+      beat            = '0;
+      beat.last       = 1'b1;
+      beat.slot_valid = 4'b0001;
+      beat.ids        = 48'(12'd1234);
+      push_source(1, beat);
+      push_source(2, '{last: 1'b1, default: '0});
+      if (late == 0) begin
+        push_source(0, '{last: 1'b1, default: '0});
+      end
+      content = {};
+      content.push_back({beat.slot_valid, beat.ids});
+      content.push_back('0);
+      content.push_back('0);
+      expect_event(content, 1'b0);
+      @(negedge clk);
+      if (late != 0) begin
+        push_source(0, '{last: 1'b1, default: '0});
+      end
+      @(posedge clk);
+      while (!(south_valid && south_ready)) begin
+        @(posedge clk);
+      end
+      delay = 0;
+      do begin
+        @(posedge clk);
+        delay++;
+      end while (!(east_valid[0] && east_beat[0][51:48] != 4'd0) && !(east_valid[1] && east_beat[1][51:48] != 4'd0) && delay < 100);
+      $display("first ID %0d cycles after its source beat, west end %0d cycle late", delay, late);
+      check(delay == ((FOLD_EMPTY && late != 0) ? 2 : 1), $sformatf("first ID after %0d cycles, west end %0d late", delay, late));
+      check(!FOLD_EMPTY || east_beat[0][52], "lone ID beat carries the last flag");
+      repeat (5) @(posedge clk);
+    end
 
     // heavy backpressure
     source_percent = 100;
     sink_percent   = 20;
     max_beats      = 3;
     run_events(500, WATCHDOG);
+
+    // sources that break the eight-lane order still get a correct stream
+    if (FOLD_EMPTY) begin
+      free_sources   = 1'b1;
+      source_percent = 70;
+      sink_percent   = 70;
+      max_beats      = 4;
+      run_events(1000, WATCHDOG);
+    end
 
     repeat (10) @(posedge clk);
     check(south_queue.size() == 0 && north_queue.size() == 0 && west_queue.size() == 0, "sources drained");

@@ -11,6 +11,9 @@ module result_packer_tb;
   localparam int RESERVE  = LEAD + 2;
   localparam int ID_LIMIT = 1 << SUB_ID_BITS;
 
+  // eight lanes: every beat but the last is full, and the last holds an ID
+  localparam bit HOLD_PARTIAL = LANES >= 8;
+
   // ------------------------------------------------------------------------
   // Device under test
   // ------------------------------------------------------------------------
@@ -213,6 +216,9 @@ module result_packer_tb;
     if (!beat.last && (beat.overflow || beat.slot_valid == '0)) begin
       event_format_ok = 1'b0;
     end
+    if (HOLD_PARTIAL && !beat.last && beat.slot_valid != '1) begin
+      event_format_ok = 1'b0;
+    end
 
     if (beat.last) begin
       int e;
@@ -223,6 +229,12 @@ module result_packer_tb;
       check(event_format_ok, $sformatf("event %0d beat format", e));
       if (event_beats_expected[e] >= 0) begin
         check(output_beats == event_beats_expected[e], $sformatf("event %0d beats %0d, expected %0d", e, output_beats, event_beats_expected[e]));
+      end
+      if (HOLD_PARTIAL) begin
+        int ids;
+        ids = event_ids[e].size();
+        check(output_beats == ((ids == 0) ? 1 : (ids + 3) / 4), $sformatf("event %0d beats %0d for %0d IDs", e, output_beats, ids));
+        check(ids == 0 || beat.slot_valid != '0, $sformatf("event %0d ends on an ID beat", e));
       end
       if (event_latency_expected[e] >= 0) begin
         check(first_beat_cycle - event_first_content[e] == event_latency_expected[e],
@@ -271,7 +283,11 @@ module result_packer_tb;
     plan_bubbles(8, 1'b1);
     plan_event(1, 1, 1'b0, 1, 1);
     plan_bubbles(8, 1'b1);
-    plan_event(1, 1, 1'b1, 2, 1);
+    if (HOLD_PARTIAL) begin
+      plan_event(1, 1, 1'b1, 1, 2);
+    end else begin
+      plan_event(1, 1, 1'b1, 2, 1);
+    end
     plan_bubbles(8, 1'b1);
     begin
       cycle_t cycle;
@@ -302,6 +318,16 @@ module result_packer_tb;
       plan_event(32, 0, 1'b0, 8, -1);
     end
     plan_bubbles(8, 1'b1);
+
+    // IDs spread over cycles with gaps, end alone or with the last IDs
+    if (HOLD_PARTIAL) begin
+      plan_event(14, 2, 1'b1, 4, -1);
+      plan_event(32, 3, 1'b1, 8, -1);
+      plan_event(4, 1, 1'b0, 1, -1);
+      plan_event(5, 2, 1'b1, 2, -1);
+      plan_event(32, 4, 1'b0, 8, -1);
+      plan_bubbles(8, 1'b1);
+    end
 
     // random events
     for (int n = 0; n < events; n++) begin
