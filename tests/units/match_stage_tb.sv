@@ -537,7 +537,10 @@ module match_stage_tb;
     plan_bubbles(12, 1'b1);
     plan_event(4, WORDS, 1'b0, 1'b1, LATENCY, 1);
     plan_bubbles(12, 1'b1);
-    plan_event(4, 1, 1'b1, 1'b1, LATENCY, 2);
+    // an ID whose event ends in a later cycle: four lanes send it at once
+    // and then an empty last beat; eight lanes hold it for the end
+    if (LANES >= 8) plan_event(4, 1, 1'b1, 1'b1, LATENCY + 1, 1);
+    else            plan_event(4, 1, 1'b1, 1'b1, LATENCY, 2);
     plan_bubbles(12, 1'b1);
     plan_event(5, 4, 1'b0, 1'b1, LATENCY + 2, 1);
     plan_bubbles(12, 1'b1);
