@@ -103,3 +103,11 @@ load_ff   = 15
 [[timing.port]]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# near-square outline at 53% of the placed area: die 157.626 x 160.650 um
+[[goal]]
+figure = "die_area_um2"
+max    = 25800
