@@ -16,8 +16,9 @@ with a failing case. Findings S1 to S9 are serious and M1 to M8 minor. A
 second review of the plan, also from the requirements and the plan alone,
 added the cases R1 to R5.
 All fixes below are part of *Subscription matcher: specification* and
-*Subscription matcher: interface*. A later change of the architecture is
-reviewed in the same way and added here.
+*Subscription matcher: interface*. The eight-lane derivative of section 10
+of the plan was reviewed in a further round, whose findings D1 to D4
+(serious) and d1 to d5 (minor) are listed in section 3.
 
 2 Findings
 ==========
@@ -209,3 +210,84 @@ setup and hold in every mode at SS and FF; insertion at every flop is
 ends with 4 tracks over capacity before repair. S9: the partition's tree
 takes 195.1 ps from its pin and the top's segment 364.2 to 397.1 ps,
 against the re-derived 185 and 385 ps.
+
+3 Eight-lane derivative
+=======================
+
+The eight-lane derivative (section 10 of the plan) was reviewed in one
+round by one reviewer, who had the requirements, the plan, the released
+specification, README and RTL, and the locked bench. Findings D1 to D4 are
+serious and d1 to d5 minor. Each is listed in the table below with its
+failing case, its severity, the fix, and the run or check that covers it.
+
+====  ========================================  ========  ======================================  ==========================
+ID    Failing case                              Severity  Fix                                     Covered by
+====  ========================================  ========  ======================================  ==========================
+D1    The locked bench rated layout (d) at 2 x  serious   A layout is rated at the larger of 2 x  bank_layouts at both
+      words/LANES, 6.0 cycles per event at                words/LANES and the words of its        LANES, with the bound
+      LANES = 8 (6.25 with its tolerance),                busiest bank (8.0 at LANES = 8, 12.0    printed beside each figure
+      while its eight words in each of banks 0            at LANES = 4), in a bench commit that   (commit 546d8db)
+      to 2 need 8 cycles from single-port                 changes nothing else.
+      banks. The frozen RTL at LANES = 8 with
+      six slots measured 7.923 and failed that
+      item alone.
+
+D2    The packer sent a partial beat whenever   serious   At LANES = 8 an event of n IDs leaves   The return-beats testbench
+      no ID followed in the next cycle and                in max(1, ceil(n/4)) beats, every beat  (32 IDs spread, 14 IDs in
+      then an empty last beat, merge nodes                but the last full, and the only empty   six partitions, a mix with
+      forwarded empty beats, and the top added            beat is the single beat of an event     no-ID events, at 8 cycles
+      an empty last beat. An event of 14 IDs              without IDs. The latency budget still   per event), unit
+      in six partitions could send 22                     holds.                                  testbenches of the packer,
+      partition beats (11 cycles at two a                                                         merge node and top
+      cycle), and 32 IDs could leave in nine
+      output beats.
+
+D3    The frozen RTL at LANES = 8 takes 24      serious   The specification gives the             latency at LANES = 8
+      cycles to the first match against the               derivative's latency budget stage by    (FIGURE first_match_cycles
+      requirement's 24. One register added to             stage, to 24 cycles. A register added   24 in every column) and
+      cut a long path fails the bench's                   on the path is paid for by a cycle      the budget table
+      latency check and the locked goal, and              removed elsewhere on it. No cut was
+      no stage budget showed where a cut could            needed.
+      go.
+
+D4    The release met 595 ps of insertion by    serious   A budget of 580 ps at every flop in     Clock check at every flop
+      1.4 ps. The derivative's trunk to the               every mode, split as 390 ps of top      in every mode on the
+      far tap grows from 729 to about 775 um              segment and 190 ps of partition tree.   derivative's routed design
+      (about 16 ps) and its partition tree                The partition's clock gates are split   (runs 015 and 016, and the
+      grows, about 615 ps before any saving,              at 40 um, the rail stacks' M6 pads      closure run 018)
+      and a denser top grid slowed the M6                 trimmed and the trunk moved 19 rows
+      trunk by about 20 ps in a release trial.            south of the spine centre. Grid
+                                                          additions stay east of the trunk's
+                                                          last tap.
+
+d1    Behind a 32-word cluster the credit loop  minor     Six slots.                              bank_layouts and
+      is about 42 cycles against five slots'                                                      rated_pace at LANES = 8
+      40.                                                                                         (8.000 cycles per event)
+
+d2    The 3-bit credit count caps the slot      minor     Stated in the specification.            Elaboration at six slots
+      count at seven, which the plan did not
+      state.
+
+d3    Placed timing within 5% of the period     minor     The specification aims at placed setup  Placed timing at SS in run
+      allows negative placed slack, while the             slack at SS of at least +25 ps at both  014 (+29.9 ps partition,
+      release signed off at +42 ps.                       levels.                                 +82.8 ps top)
+
+d4    The plan scaled the top's drop with       minor     The split stands. Sign-off judges each  Sign-off IR at both
+      181.7 mW, which includes the partitions'            level's own cells, and the project's    derivative levels and the
+      current, while sign-off's top run counts            drop check adds both levels with the    project's drop check in
+      the top's own cells over its grid only.             partitions' currents. One VDD and one   both cases (run 018)
+                                                          VSS M7 strap are added in the east
+                                                          strip.
+
+d5    The specification's per-LANES text        minor     The specification gives both builds'    The specification's
+      (rated rate, slots, the return path                 figures side by side.                   side-by-side figures
+      figures of section 3.4, the clock split)
+      and the plan's latency table (21 cycles
+      against 23 in the specification and 24
+      measured) disagreed.
+====  ========================================  ========  ======================================  ==========================
+
+All findings have a fix in the RTL, the bench, the layout settings or
+*Subscription matcher: specification*. D4 and d4 are judged on the
+derivative's routed layouts by run 018. Runs 015 and 016 show the clock
+savings only as trials.

@@ -22,28 +22,44 @@ hardened partitions (``match_partition``), each with one eighth of the
 subscriptions in one 64x256 directory SRAM and four 256x128 leaf SRAMs. The
 design is built in ASAP7 at 1.0 GHz.
 
+Two builds are made from the same RTL. The released build has four
+predicate lanes and four event slots per partition and takes one event
+every 16 cycles in the rated case (62.5 million events per second). The
+eight-lane derivative (``make VARIANT=lanes8``, define ``MATCHER_LANES8``)
+has eight lanes and six slots and takes one event every 8 cycles (125
+million events per second). Its modules keep the names ``match_partition``
+and ``matcher``, and its sign-off levels are ``match_partition_lanes8`` and
+``matcher_lanes8``. Clocks, modes, ports and shift groups are the same in
+both builds. Where a figure depends on the build, this specification gives
+both, the released one first.
+
 Ports, beat and table formats, registers, resets and the behaviour seen at
 the ports are specified in *Subscription matcher: interface* and are not
 repeated here.
 
-The main figures are listed in the table below.
+The main figures of both builds are listed in the table below.
 
-=====================================  =========================================
-Item                                   Value
-=====================================  =========================================
-Core clock (``core_clk``)              1.0 GHz
-Fabric clock (``fabric_clk``)          400 MHz, asynchronous to the core clock
-Test clocks (``test_clk_0`` to ``3``)  200 MHz
-Subscribers                            4,096 (12-bit IDs)
-Partitions                             8, in two rows of four
-Predicate lanes per partition          ``LANES`` = 4 (section 3.1)
-Event slots per partition              4 (section 3.2)
-Throughput in the rated case           one event per 64/LANES cycles (62.5 M/s)
-First match in the latency case        at most 24 core cycles
-SRAMs                                  8 directory (64x256), 32 leaf (256x128)
-Planned instances (synthesized)        25,000 per partition, 17,000 in the top
-Die (estimate, section 5)              598 x 299 um
-=====================================  =========================================
+=====================================  ============================  ============================
+Item                                   Released build                Eight-lane derivative
+=====================================  ============================  ============================
+Core clock (``core_clk``)              1.0 GHz                       1.0 GHz
+Fabric clock (``fabric_clk``)          400 MHz, asynchronous to      400 MHz, asynchronous to
+                                       the core clock                the core clock
+Test clocks (``test_clk_0`` to ``3``)  200 MHz                       200 MHz
+Subscribers                            4,096 (12-bit IDs)            4,096 (12-bit IDs)
+Partitions                             8, in two rows of four        8, in two rows of four
+Predicate lanes per partition          ``LANES`` = 4 (section 3.1)   ``LANES`` = 8 (section 3.1)
+Event slots per partition              4 (section 3.2)               6 (section 3.2)
+Throughput in the rated case           one event per 64/LANES        one event per 64/LANES
+                                       cycles (62.5 M/s)             cycles (125 M/s)
+First match in the latency case        at most 24 core cycles        at most 24 core cycles
+                                                                     (section 3.5)
+SRAMs                                  8 directory (64x256),         8 directory (64x256),
+                                       32 leaf (256x128)             32 leaf (256x128)
+Planned instances (synthesized)        25,000 per partition,         30,400 per partition,
+                                       17,000 in the top             17,000 in the top
+Die (section 5)                        598 x 299 um (estimate)       675.0 x 337.5 um
+=====================================  ============================  ============================
 
 2 Data flow and units
 =====================
@@ -71,10 +87,11 @@ lanes, the CAM and the packer form the match stage (``match_stage``).
 Unit                         Function
 ===========================  ========================================================
 ``event_buffer``             Assembles the six halves of an event into one of four
-                             event slots. A table write that targets the partition
-                             also takes a slot. An abort frees the partly filled
-                             slot. One credit is returned for each freed slot,
-                             and four after reset.
+                             event slots (six in the derivative). A table write
+                             that targets the partition also takes a slot. An
+                             abort frees the partly filled slot. One credit is
+                             returned for each freed slot, and one for each slot
+                             after reset.
 ``descent``                  Holds the attribute index (16 entries in flops,
                              cleared by reset), reads one directory word a cycle,
                              compares the four descriptors of each word and pushes
@@ -182,22 +199,31 @@ The matcher then takes one event every 64/LANES cycles.
 The number of predicate lanes was set by a trial synthesis of the partition
 at LANES = 4, 6 and 8, which gave 27,035, 34,331 and 30,978 cells against
 the planned 25,000 (run 001). LANES = 4 comes nearest, so the rated rate is
-one event per 16 cycles, or 62.5 million events per second. The work of a
-rated event at each stage is given in the table below. The leaf banks and
-the predicate lanes set the rate, and the other stages have room to spare.
+one event per 16 cycles, or 62.5 million events per second. The eight-lane
+derivative takes one event per 8 cycles, or 125 million events per second.
+The work of a rated event at each stage is given in the table below for
+both builds. At LANES = 4 the leaf banks and the predicate lanes set the
+rate, and the other stages have room to spare.
 
-=========================  ==================================  ============
-Stage                      Work per event                      Cycles
-=========================  ==================================  ============
-Broadcast bus              6 halves at one a cycle             6
-Directory SRAM             8 words at one a cycle              8
-Leaf banks                 32 words, LANES/2 = 2 banks         16
-                           popping a cycle
-Predicate lanes            64 predicates on 4 lanes            16
-Partition CAM              32 IDs at four a cycle              8
-Return path                16 partition beats at two a cycle   8
-Top CAM                    64 reported IDs at eight a cycle    8
-=========================  ==================================  ============
+=========================  ==================================  =========  =========
+Stage                      Work per event                      Cycles,    Cycles,
+                                                               LANES = 4  LANES = 8
+=========================  ==================================  =========  =========
+Broadcast bus              6 halves at one a cycle             6          6
+Directory SRAM             8 words at one a cycle              8          8
+Cluster expansion          32 words at four a cycle            8          8
+Leaf banks                 32 words, LANES/2 banks popping     16         8
+                           a cycle
+Predicate lanes            64 predicates on LANES lanes        16         8
+Partition CAM              32 IDs at four a cycle              8          8
+Return path                16 partition beats at two a cycle   8          8
+Top CAM                    64 reported IDs at eight a cycle    8          8
+=========================  ==================================  =========  =========
+
+At LANES = 8 every stage but the broadcast bus runs full, and so does the
+match output, which sends the event's 32 IDs in 8 beats at one a cycle
+(section 3.5). Each stage must therefore overlap consecutive events without
+a bubble, since a cycle lost at any stage lowers the rate.
 
 The per-bank word queues make an even spread over the banks sufficient,
 whatever the clusters' start banks and order. An in-order pick from the
@@ -240,11 +266,33 @@ Credit loop                                               40
 
 At LANES = 4 (T = 16) three slots cover 48 cycles, and four slots cover 64,
 which leaves 24 cycles for a table write among events, since a write takes
-a slot too. The partition has four slots. At LANES = 8 the same loop is
-about 36 cycles against T = 8, so four slots would run at about nine cycles
-per event and five or more would be needed; a change of LANES therefore
-needs the slot count derived again. The bank_layouts run measures the rate
-of this order.
+a slot too. The partition has four slots. At LANES = 8 (T = 8) the same
+loop is about 36 cycles unloaded and about 42 behind another event's
+32-word cluster. Five slots cover 40 cycles, which is too few, and six
+cover 48, so the derivative's partition has six slots. The 3-bit credit
+count allows at most seven. The bank_layouts run measures the rate of this order.
+
+The queues behind the descent have the same depths in both builds. A rated
+event puts at most 8 words in a bank, and a bank pops one word a cycle, so
+16 entries hold the words of the event being read and those of the next.
+Expansion can therefore run one event ahead of the leaf reads. The figures
+of both builds are given in the table below.
+
+===============================================  ============  ============
+Item                                             LANES = 4     LANES = 8
+===============================================  ============  ============
+Event period T in the rated case                 16 cycles     8 cycles
+Credit loop of the worst bank order              about 40      about 36, or
+                                                 cycles        42 loaded
+Event slots                                      4             6
+Cycles covered by the slots                      64            48
+Word queue of each leaf bank                     16 entries    16 entries
+Cluster queue                                    32 entries    32 entries
+Order queues of the event buffer and scheduler   8 entries     8 entries
+===============================================  ============  ============
+
+At LANES = 8 the bank_layouts and rated_pace runs measure 8.000 cycles per
+event, and layout (d) 7.923 against its bound of 8.0 (section 9.1).
 
 3.3 Latency
 -----------
@@ -252,9 +300,11 @@ of this order.
 Latency counts from the cycle in which the last input beat is accepted to the
 cycle in which ``match_valid`` rises with that event's first ID. The latency
 case is a descent that reads one directory word in each partition and finds
-one matching cluster whose words lie in distinct banks. A partial result beat
-leaves as soon as no further ID of its event can join it in the next cycle,
-in the partitions and at the top. The budget is shown in the table below.
+one matching cluster whose words lie in distinct banks. In the released
+build a partial result beat leaves as soon as no further ID of its event can
+join it in the next cycle, in the partitions and at the top. Its budget is
+shown in the table below. The derivative packs results by the stricter rule
+of section 3.5, which also gives its budget.
 
 =====================================================  ======
 Stage                                                  Cycles
@@ -284,9 +334,90 @@ cycles in proportion. When repeats across partitions push the reports past
 below the rate. Removing up
 to 224 repeats in 16 cycles (32 subscribers each reported by all eight
 partitions) would need 16 CAM lookups a cycle at the top, which is not
-provided. The README
+provided. In the derivative the limit is 16 partition beats per event (two
+a cycle for 8 cycles), the rated case itself, and removing the same repeats
+in 8 cycles would need 32 lookups a cycle. The README
 lists this limit. Events with more than 32 distinct IDs are handled as
 section 2.6 states.
+
+3.5 Return path and latency at eight lanes
+------------------------------------------
+
+At LANES = 8 the partitions take one event every 8 cycles, and the return
+path and the match output carry a rated event with no cycle to spare. A
+beat without IDs would cost one of those cycles, so the derivative packs
+results by a stricter rule than section 3.3. An event with n IDs at the top
+leaves in exactly max(1, ceil(n/4)) match beats. Every beat but the last
+holds four IDs, and the last flag is set on the final ID beat. A beat
+without IDs is sent only for an event that has no ID at that point of the
+path, and then as the event's single beat. An event of 32 IDs therefore
+leaves in 8 match beats, one a cycle.
+
+The rule rests on one property of every stream on the return path. A
+partition port and the west input of a merge node each end an event on a
+beat that holds an ID, or send one empty beat for an event without IDs
+there. Each stage keeps this property for the stage after it, as the table
+below shows.
+
+===========================  ========================================================
+Unit                         Eight-lane rule
+===========================  ========================================================
+``result_packer``            A beat leaves once an ID beyond it arrives, so it is
+                             full, or with the event's end, when it carries the
+                             last flag. IDs are otherwise held until one of the two
+                             occurs.
+``merge_node``               An empty beat is taken without a lane and only marks
+                             its input as done. An ID beat leaves at once when
+                             another ID beat of the event is sure to follow,
+                             because its input has not ended or another input's
+                             ID beat waits for a lane. Otherwise it is kept until
+                             the next ID beat is taken or the event completes, and
+                             then takes the last flag. A final beat that finds
+                             both lanes taken leads the next cycle's pair.
+``match_dedup``              A full beat leaves before the event's end only while
+                             another new ID of the event is in the packer or kept
+                             by the lookup stage. The final beat leaves with the
+                             event's end and the last flag. The packer holds 16
+                             IDs, so the lookup stage can run ahead of groups of
+                             partial beats.
+===========================  ========================================================
+
+The released build keeps the rule of section 3.3. The rule is chosen from
+LANES in the RTL's package, and the four-lane netlists of both levels are
+unchanged by it. The return-beats testbench checks the eight-lane rule at
+the rated pace (section 9.1).
+
+In the latency case the matching cluster has at most four words in distinct
+banks, which the eight-lane pick reads in one cycle. The partition's end
+therefore reaches the packer with its IDs, and the packer does not wait. At
+a merge node the ID beat of a match in column c waits for the ends of the
+columns west of it, which arrive with the latency of a match in column 0.
+The first match of every column therefore takes the column-0 time, 24
+cycles in each of the four columns. The derivative's budget is shown in the
+table below, with cycles counted as in section 3.3.
+
+=======================================================  ======
+Stage                                                    Cycles
+=======================================================  ======
+Top input register                                       1
+Second half of the last beat                             1
+Broadcast pipeline (spine and column tap)                2
+Partition port register                                  1
+Descent (directory read, range compare, cluster push)    3
+Pick (queue head, expansion, bank queue, issue)          4
+Leaf read                                                1
+Lanes (word register, predicate lanes, hit register)     2
+Partition CAM (pass register)                            1
+Packer (result port register)                            1
+Merge chain (four nodes, column 0)                       4
+Top (input queue, lookup register, output register)      3
+Total (requirement 24)                                   24
+=======================================================  ======
+
+The total equals the requirement, so a register added on this path to cut
+a long path must be paid for by a cycle removed elsewhere on it. No
+register has been added, because placed timing met the period without a
+cut in the RTL (section 8).
 
 4 Clocks, modes and test
 ========================
@@ -421,6 +552,28 @@ about 3,500 um2 of cells, taps and hold buffers beside the SRAMs. An estimate
 of 3,900 um2 would give h = 146 um and a die of 608 x 304 um, so each 100 um2
 of cell area moves h by about 0.65 um and the die height by 1.3 um.
 
+The derivative's outline is derived in the same way from the placed area
+of its first layout (run 014), 5,498 um2 of cells and taps and 7,174 um2 of
+SRAMs. At 53% that gives a partition core of 153.306 x 156.330 um, 3 um
+narrower than tall, and the top follows at 2:1 with every channel under
+12 um. The outlines of both builds are compared in the table below, with
+the die-area goals of their sign-off configurations.
+
+================================  ========================  ==========================
+Item                              Released build            Eight-lane derivative
+================================  ========================  ==========================
+Partition die, w x h              140.5 x 143.5 um          157.626 x 160.650 um
+                                  (estimate)                (25,323 um2)
+Vertical channels v               4 um                      6.97 um
+West and east strips              12 um                     11.66 and 11.93 um
+Spine                             12 um                     11.88 um
+Edge strips e                     2.16 um                   2.16 um
+Top die                           598 x 299 um (estimate)   675.0 x 337.5 um
+                                                            (227,813 um2)
+Die-area goal, partition          at most 23,650 um2        at most 25,800 um2
+Die-area goal, top                at most 210,500 um2       at most 228,500 um2
+================================  ========================  ==========================
+
 5.2 Partition
 -------------
 
@@ -487,20 +640,21 @@ flop, and the fabric flops 30 ps behind them. SRAM clock pins sit on the
 register tree, within its window, rather than on a macro tree of their own.
 
 The budget at the slow corner, with the 5% late derate, is given in the
-table below. It applies to every flop and SRAM of both levels in every
-mode: ``core_clk`` in func, ``test_clk_0`` in capture, and in shift each
-group's test clock to its own partitions (``test_clk_0`` also to the top's
-flops).
+table below for both builds. It applies to every flop and SRAM of both
+levels in every mode: ``core_clk`` in func, ``test_clk_0`` in capture, and
+in shift each group's test clock to its own partitions (``test_clk_0`` also
+to the top's flops).
 
-=================================================================  ============================
-Segment                                                            Budget
-=================================================================  ============================
-Clock pin through root mux, trunk, tap mux and buffer to ``clk``   385 ps, within 30 ps across
-                                                                   the partition pins of one clock
-Partition ``clk`` pin, driven with a 25 ps edge, to its flops      185 ps, skew 50 ps
-Insertion delay (requirement 595 ps)                               570 ps
-Skew at each flop, both levels (requirement 100 ps)                80 ps
-=================================================================  ============================
+=================================================================  =========  =========
+Segment                                                            LANES = 4  LANES = 8
+=================================================================  =========  =========
+Clock pin through root mux, trunk, tap mux and buffer to ``clk``   385 ps     390 ps
+Spread across the partition ``clk`` pins of one clock              30 ps      30 ps
+Partition ``clk`` pin, driven with a 25 ps edge, to its flops      185 ps     190 ps
+Skew in the partition                                              50 ps      50 ps
+Insertion delay (requirement 595 ps)                               570 ps     580 ps
+Skew at each flop, both levels (requirement 100 ps)                80 ps      80 ps
+=================================================================  =========  =========
 
 The split follows from the partition's tree. With clusters of 20 sinks
 and its clock gates at the leaves, the partition's tree has six to seven
@@ -510,6 +664,26 @@ two muxes and the tap buffer take about 100 ps, and the trunk about 260 ps
 for the 729 um to the farthest tap. A trunk of buffers every 160 um took
 307 ps over the same way, since most of a stage's time there is the wire's
 resistance into the next input.
+
+The derivative's trunk runs about 775 um to the farthest tap, and its
+partition tree is larger. Its first layout (run 014) reached 613.9
+ps of insertion, with 206.6 ps of partition tree from the pin. Its budget
+keeps 15 ps under the requirement at every flop in every mode and is split
+between the levels as two trials measured them, and the released build
+keeps neither of their changes. In the partition, a clock gate whose
+registers span more than 40 um is copied before the tree is built, one copy
+at the centre of each group of registers within that span, on the same
+clock and enable. The event buffer's gates each drive a 16-bit word spread over 55
+to 77 um, and the split took the latest sink from 206.6 to 182.1 ps from
+the pin (run 015). At the top, the via stacks from the rails to M7 carry
+M6 pads trimmed to the V6 bar, so that the M6 trunk passes them without a
+jog, and the spine trunk runs 19 rows south of the spine's centre, where
+fewer M6 tracks are in use. With run 014's partition tree that took flat
+insertion from 613.9 to 574.0 ps (run 016).
+
+Grid additions of the derivative stay out of the spine trunk's tracks,
+because via stacks there slowed the trunk by about 20 ps in a trial of the
+released grid (section 7.4).
 
 7 Power and IR
 ==============
@@ -547,6 +721,11 @@ pad feeds the two M9 straps of its net under it, at four points 4 um apart
 along each strap. The grid stage writes these feed points for the top's
 sign-off configuration and for the drop check.
 
+The derivative's die measures 675.0 x 337.5 um. Its grid has the same
+layers, widths, pitches and bump pitch, with the trimmed M6 pads of section
+6 on the top's rail stacks. Its top grid adds one VDD and one VSS M7
+strap in the east strip, at x = 664.5 and 674.1 um (section 7.3).
+
 7.2 Currents
 ------------
 
@@ -579,6 +758,13 @@ window, 10.8 mW of a partition's 34.3 mW. Gating the SRAM clocks in the
 test modes would take 3.4 to 3.9 mV off the top's drop at the partitions of
 group 0 (run ``build/ir/t_sramclk``), but it needs an RTL change and is not
 made.
+
+In the derivative, leaf reads and lane activity double per cycle, and the
+top's merge nodes, CAM and output run at twice the duty. The partition drew
+22.76 mW at the workload's own power in a trial sign-off run (run 014),
+against 21.62 mW at four lanes. The SRAMs draw 14.1 mW of it, so the partition's power
+rose by about 5% rather than by half. The derivative's shift case is
+counted in the same way, with its own flops in each group.
 
 7.3 Budget between the levels
 -----------------------------
@@ -619,11 +805,20 @@ top's 31.1 mW in shift. Its 14.45 mV split
 into 4.2 mV in the mesh, 5.9 mV in the M7 strap and via stack at
 x = 639.9 um and 4.3 mV along 6 um of rail to the die edge.
 
+The derivative keeps this split at both levels. Its top grid is
+strengthened where the released top's worst own cell lies rather than by a
+denser mesh. That cell's drop lay mostly in the M7 strap and via stack
+(5.9 mV) and in the rail to the die edge (4.3 mV), so one VDD and one VSS
+M7 strap are added in the east strip, at x = 664.5 and 674.1 um. Each
+halves the rail to the next strap of its net or to the die edge. Both lie
+east of the trunk's last tap, clear of the spine trunk's tracks.
+
 The sign-off command's limits (0.48% for the partition and 1.92% for the
 top, at the workload's own power) were set from an earlier split of 0.6%
-and 2.4%. Its top run counts the top's own cells only (8.8 mW in run
-``t_full3``), not the partitions' current, so the drop where the
-partitions land is judged by the project's check alone.
+and 2.4%. Its top run counts the top's own cells over the top's grid only
+(8.8 mW in run ``t_full3``), not the partitions' current, so the drop where
+the partitions land is judged by the project's check alone. The same holds
+for the derivative, whose sign-off configurations keep these limits.
 
 7.4 Results
 -----------
@@ -632,7 +827,8 @@ The project's drop check (``make ir``) runs both levels in both cases, the
 partition once for each column's landing, and adds the levels at every
 instance. The solver adds the timing engine's own power of each instance
 to the power that it is given, so the check subtracts that power again and
-proves with one solve at zero current that nothing is left. The earlier
+proves with one solve at zero current that nothing is left. The
+derivative's two levels are checked in the same way, in both cases. The earlier
 shift figures of 0.53 to 0.67% in the partition and 2.58% at the top
 included that power. The worst figures of either rail are given in the
 table below, for the grid of section 7.1 (run ``build/ir/run1``) and for
@@ -734,13 +930,24 @@ The domain crossings are bounded by a maximum delay that ignores clock
 latency, and their hold checks are removed. Any other timing exception has
 a written reason beside it, and none is a blanket false path. SLVT cells stay
 at or below 32% of the cells at each level. The bank scheduler's expansion
-and pick close in one 1.0 ns cycle, like all register-to-register paths,
-which allows about 18 gate levels at SS.
+and pick close in one 1.0 ns cycle in both builds, like all
+register-to-register paths, which allows about 18 gate levels at SS.
+
+The derivative aims at a placed setup slack at SS of at least +25 ps at
+both levels. Routing and sign-off moved the released partition from +15.3
+ps placed to +42.2 ps signed off, but the top can lose 20 to 45 ps to the
+clock trunk and the grid. The derivative's first placement met the period
+without any cut in the RTL, at +29.9 ps in the partition and +82.8 ps at
+the top (run 014). With the return-path RTL of section 3.5 it placed at
++77.2 ps in the partition and +48.1 ps at the top.
 
 Size is judged on the synthesized cell count with scan flops, against the
 planned 25,000 per partition and 17,000 in the top. The placed count, with
 taps, hold buffers and the clock tree, is reported beside it. The top's
-eight-lookup CAM is expected to take it above 17,000.
+eight-lookup CAM is expected to take it above 17,000. The requirements
+planned 25,000 cells for an eight-lane partition, but the derivative's
+partition synthesized to 30,363 (run 014), so its planned size is 30,400.
+Its top synthesized to 23,204 cells against the same 17,000.
 
 9 Verification
 ==============
@@ -769,8 +976,11 @@ latency           Latency case with the match in each of the four columns and in
                   the last beat. Prints ``FIGURE first_match_cycles`` (at most 24).
 bank_layouts      The two cluster layouts of review finding S1 and the bank order
                   of section 3.2, each at 64/LANES cycles per event, and layout
-                  (d): 24 one-word clusters in banks 0 to 2 and none in bank 3,
-                  at 2 x 24/LANES cycles per event (LANES/2 words a cycle).
+                  (d): 24 one-word clusters in banks 0 to 2 and none in bank 3.
+                  Each layout is rated at the larger of 2 x words/LANES and the
+                  words of its busiest bank (8), which for layout (d) is 12.0
+                  cycles per event at LANES = 4 and 8.0 at LANES = 8. The
+                  bound is printed beside each figure.
 repeats           Subscribers matched in several partitions. Exact delivery, and
                   the measured rate beside the rated one.
 backpressure      ``match_ready`` low for 2 us while table commands are issued.
@@ -817,11 +1027,27 @@ cluster_mix       Random clusters of 1 to 40 words over one partition's leaf
                   overflow).
 ================  ================================================================
 
+The derivative runs the same testbench, built with ``make VARIANT=lanes8``.
+Its workload run must print ``FIGURE lanes`` 8 and
+``FIGURE cycles_per_event`` of at most 8.0.
+
 The sign-off command repeats all runs on the synthesized and final netlists
 from three random start states and from all ones, and measures line and
 branch coverage and mutant detection over the runs. Unit testbenches of the
 bank scheduler, match stage, ingress, merge and deduplication, and the AHB
-slave with the table loader, stand beside the top-level testbench.
+slave with the table loader, stand beside the top-level testbench. The
+units of the return path (packer, merge node and top) also check the
+eight-lane rule of section 3.5 when built for the derivative.
+
+The return-beats testbench (``return_beats_tb``, run by
+``make VARIANT=lanes8 return-beats``) is the directed test of that rule. It sends
+120 events in each of three phases at 8 cycles per event: events of 32 IDs
+spread over the partitions and over cycles, events of 14 IDs in six
+partitions, and a mix that includes events without IDs. It checks each
+event's IDs against the reference model, the number of match beats by the
+rule, that no beat is empty but a no-ID event's own, the intake rate to
+within one cycle over the window, and that the output's lag behind the
+input grows by at most two event times.
 
 9.2 Implementation checks
 -------------------------
@@ -829,8 +1055,8 @@ slave with the table loader, stand beside the top-level testbench.
 The sign-off command judges equivalence, clock-domain crossings, setup and
 hold in all modes at SS and FF with extracted parasitics, port budgets,
 slew, capacitance and fanout, placement, routing, the power grid, static IR
-at the workload's power, DRC and LVS, at each level. Scripts of the project
-cover the rest, as the table below shows.
+at the workload's power, DRC and LVS, at each level of both builds. Scripts
+of the project cover the rest, as the table below shows.
 
 =========================  ================================================================
 Script                     What it checks
@@ -853,5 +1079,7 @@ and the project simulates them with behavioral models written for it
 them are estimates: the SRAM timing arcs and their 10% derate, SRAM power
 and the IR results that include it, the clock budget at the SRAM clock
 pins, and the partition size, which also rests on an estimated cell area
-until synthesis replaces it. Measured results are kept with the runs and in the README,
+until synthesis replaces it. The derivative's outline rests on its measured
+placed area instead (section 5.1), but its SRAM area and power rest on the
+same models. Measured results are kept with the runs and in the README,
 together with whatever has not yet been run.
