@@ -27,7 +27,14 @@ module match_stage
 );
 
   localparam int WORDS       = LANES / 2;
-  localparam int QUEUE_DEPTH = 8;
+
+  // At eight lanes the beat queue is four beats deeper, so that a partition
+  // can hold the eight beats of an event while the output still sends the
+  // event before it. An event whose IDs wait in the partitions for its end
+  // leaves the top some cycles later than one that streams out of a single
+  // partition during its reads, and at eight cycles per event the output
+  // never makes up that difference.
+  localparam int QUEUE_DEPTH = LANES >= 8 ? 12 : 8;
 
   // Beats that can still reach the packer once stage_ready has been seen high:
   // the reads of that cycle, the words at the input, the lane, hit and pass

@@ -11,7 +11,7 @@ module match_stage_tb;
   localparam int RATED_CYCLES = (32 + WORDS - 1) / WORDS;
   localparam int LATENCY      = 4;
   localparam int RESET_CYCLES = 20;
-  localparam int QUEUE_DEPTH  = 8;
+  localparam int QUEUE_DEPTH  = LANES >= 8 ? 12 : 8;
 
   // ------------------------------------------------------------------------
   // Device under test
