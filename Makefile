@@ -5,7 +5,6 @@
 # Each stage leaves a file in build/, so make restarts from the stage whose
 # inputs changed. Tool commands come from tools/tools.mk.
 
-BUILD ?= build
 include flow/variant.mk
 include tools/tools.mk
 include flow/partition/settings.mk
@@ -13,6 +12,7 @@ include flow/matcher/matcher.mk
 include tests/shift.mk
 include tests/coverage.mk
 include tests/test_modes.mk
+include tests/beats.mk
 include scripts/checks.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -309,12 +309,18 @@ synth-top-units: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 SIGNOFF_OUT       = $(BUILD)/signoff
 FUNCTION_CHECKS  ?= lock,design,bench,mutants
 
-.PHONY: ci function-top function-partition early-partition signoff
+.PHONY: ci function-top function-partition function-lanes8 early-partition signoff
 
 ci: function-top function-partition ci-partition gds views early-partition \
     gds-top check-floorplan check-floorplan-bad early-top \
     shift-partition shift-top xprop shift-bad xprop-bad test-modes-bad \
-    coverage-check coverage-check-bad clock-check-bad release-verdict-bad
+    coverage-check coverage-check-bad clock-check-bad release-verdict-bad \
+    function-lanes8
+
+# The eight-lane derivative's function checks: the bench at both levels,
+# mutants at the top, and the return path's directed test
+function-lanes8:
+	$(MAKE) --no-print-directory VARIANT=lanes8 function-top function-partition return-beats
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -330,10 +336,13 @@ ci: function-top function-partition ci-partition gds views early-partition \
 # OPEN where all that failed is a row of signoff/pending, FAIL otherwise).
 # Sign-off compares each run with the committed runs/signoff.csv; make
 # signoff-record renews that file, after a change that moves the figures.
+# For the eight-lane derivative (VARIANT = lanes8) the project's coverage
+# script, which reads the four-lane design files, is left out, and
+# sign-off's own coverage check judges the derivative's RTL.
 SIGNOFF_JOBS     ?= 6
 RELEASE_CHECKS    = $(SIGNOFF_OUT)/release_checks
 TIMING_CHECKS     = flat-timing clock-check
-FUNCTION_STREAM   = shift-partition shift-top xprop coverage-check floorplan-final
+FUNCTION_STREAM   = shift-partition shift-top xprop $(if $(VARIANT),,coverage-check) floorplan-final
 RELEASE_EXPECT    = ir handoff-files $(TIMING_CHECKS) $(FUNCTION_STREAM)
 
 # Runs a make target into the release folder and keeps its exit status
@@ -345,7 +354,7 @@ echo "$(1): exit $$(cat $(RELEASE_CHECKS)/$(1).status)"
 endef
 
 .PHONY: signoff signoff-streams signoff-levels timing-stream function-stream release-verdict \
-        signoff-record release-verdict-bad
+        signoff-record release-lanes8 release-verdict-bad
 
 signoff: gds views gds-top views-top
 	rm -rf $(RELEASE_CHECKS)
@@ -397,6 +406,18 @@ signoff-record: gds views gds-top views-top
 	  esac; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record $$only --out $(SIGNOFF_OUT)/$$level || exit 1; \
 	done
+
+# The derivative's release run: a clean clone of RELEASE_COMMIT beside this
+# checkout, so that the lock check compares it with the same locked files,
+# built from an empty folder by make signoff, which ends in the verdict line
+RELEASE_COMMIT ?= HEAD
+RELEASE_CLONE  ?= $(abspath $(CURDIR)/..)/matcher-release-lanes8
+release-lanes8:
+	test ! -e $(RELEASE_CLONE) || rm -rf $(RELEASE_CLONE)
+	git clone -q --no-local $(CURDIR) $(RELEASE_CLONE)
+	git -C $(RELEASE_CLONE) checkout -q --detach $$(git rev-parse $(RELEASE_COMMIT))
+	git -C $(RELEASE_CLONE) log -1 --format='release run of %h: %s'
+	$(MAKE) -C $(RELEASE_CLONE) --no-print-directory VARIANT=lanes8 THREADS=$(THREADS) signoff
 
 # The verdict on made-up inputs: a listed miss gives OPEN, and an own
 # check that fails on an item that no pending row names gives FAIL
