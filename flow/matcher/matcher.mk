@@ -251,8 +251,8 @@ $(MATCHER_BUILD)/reports/%.png: $(MATCHER_BUILD)/%.odb flow/partition/picture.tc
 # to 64 colours, because the routes make a full-colour image of this size
 # about 330 kB.
 # The routed top's picture for the README is cut the same way.
-PICTURE_DOC     = doc/images/match_partition_routed.png
-PICTURE_DOC_TOP = doc/images/matcher_routed.png
+PICTURE_DOC     = doc/images/$(PARTITION_NAME)_routed.png
+PICTURE_DOC_TOP = doc/images/$(TOP_NAME)_routed.png
 
 picture-doc: $(PICTURE_DOC) $(PICTURE_DOC_TOP)
 
