@@ -37,9 +37,20 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 012  matcher          final     +39.5  0.0    +14.9     .          .      209,952.0   .       hold at misses (slack only)
 013  match_partition  final     +42.2  0.0    +8.5      2          0      23,219.8    28,678  release 1.2, SIGNOFF PASS
 013  matcher          final     +49.2  0.0    +8.0      18         0      209,952.0   32,336  release 1.2, SIGNOFF PASS
+014  partition (8L)   synth     -418   .      .         .          .      .           30,363  eight lanes, trial
+014  matcher (8L)     synth     -117   .      .         .          .      .           23,204  eight lanes, trial
+014  partition (8L)   place     +29.9  0.0    .         .          .      25,322.6    36,882  eight lanes, core at 53%
+014  matcher (8L)     place     +82.8  0.0    -19.6     .          .      227,812.5   32,497  eight lanes, first outline
+014  partition (8L)   final     +58.0  0.0    +10.6     0          0      25,322.6    39,419  first pass (flow figures)
+014  matcher (8L)     final     +72.5  0.0    +20.3     5          0      227,812.5   .       first pass (flow figures)
+018  partition (8L)   final     +8.4   0.0    +8.9      0          0      25,322.6    35,914  derivative, FAIL on lock
+018  matcher (8L)     final     +29.2  0.0    +16.7     1          0      227,812.5   36,680  derivative, FAIL on lock
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
-Run 008 (top clock trials in a scratch copy) and run 010 (shift timing
+Rows marked (8L) are the eight-lane derivative's levels
+(``match_partition_lanes8`` and ``matcher_lanes8``). Runs 015 and 016
+(its partition tree and top trunk trials) and 017 (its return path, no
+layout) are recorded apart. Run 008 (top clock trials in a scratch copy) and run 010 (shift timing
 and hold repair, on working layouts) are recorded apart. Run 012 gives
 sign-off's slack check only, on working layouts. The final rows'
 overflow is that of the stage's own global route, against the capacity

@@ -26,6 +26,33 @@ match_partition,setup_slack_ns,0.042195
 match_partition,synth_cells,24999
 match_partition,timed_endpoints,37738
 match_partition,wire_length_um,304340
+match_partition_lanes8,bench_cycles_per_event,8
+match_partition_lanes8,bench_first_match_cycles,24
+match_partition_lanes8,bench_heavy_repeats_cycles_per_event,6.618
+match_partition_lanes8,bench_lanes,8
+match_partition_lanes8,bench_layout_a_cycles_per_event,8
+match_partition_lanes8,bench_layout_b_cycles_per_event,8
+match_partition_lanes8,bench_layout_c_cycles_per_event,8
+match_partition_lanes8,bench_layout_d_cycles_per_event,7.923
+match_partition_lanes8,bench_malformed_after_cycles_per_event,6
+match_partition_lanes8,bench_pace_clusters_cycles_per_event,8
+match_partition_lanes8,bench_pace_single_words_cycles_per_event,8
+match_partition_lanes8,bench_rated_cycles_per_event,8
+match_partition_lanes8,bench_repeats_cycles_per_event,6
+match_partition_lanes8,bench_table_order_cycles_per_event,7.252
+match_partition_lanes8,cell_area_um2,5849.74
+match_partition_lanes8,core_area_um2,23966.3
+match_partition_lanes8,die_area_um2,25322.6
+match_partition_lanes8,excepted_endpoints,16626
+match_partition_lanes8,exceptions,5
+match_partition_lanes8,hold_slack_ns,0.008889
+match_partition_lanes8,max_delays_ns,12
+match_partition_lanes8,period_ns,1
+match_partition_lanes8,power_mw,23.34
+match_partition_lanes8,setup_slack_ns,0.008396
+match_partition_lanes8,synth_cells,30925
+match_partition_lanes8,timed_endpoints,48454
+match_partition_lanes8,wire_length_um,384531
 matcher,bench_cycles_per_event,16
 matcher,bench_first_match_cycles,24
 matcher,bench_heavy_repeats_cycles_per_event,8
@@ -54,3 +81,31 @@ matcher,setup_slack_ns,0.049239
 matcher,synth_cells,23161
 matcher,timed_endpoints,28239
 matcher,wire_length_um,430260
+matcher_lanes8,bench_cycles_per_event,8
+matcher_lanes8,bench_first_match_cycles,24
+matcher_lanes8,bench_heavy_repeats_cycles_per_event,6.618
+matcher_lanes8,bench_lanes,8
+matcher_lanes8,bench_layout_a_cycles_per_event,8
+matcher_lanes8,bench_layout_b_cycles_per_event,8
+matcher_lanes8,bench_layout_c_cycles_per_event,8
+matcher_lanes8,bench_layout_d_cycles_per_event,7.923
+matcher_lanes8,bench_malformed_after_cycles_per_event,6
+matcher_lanes8,bench_pace_clusters_cycles_per_event,8
+matcher_lanes8,bench_pace_single_words_cycles_per_event,8
+matcher_lanes8,bench_rated_cycles_per_event,8
+matcher_lanes8,bench_repeats_cycles_per_event,6
+matcher_lanes8,bench_table_order_cycles_per_event,7.252
+matcher_lanes8,cell_area_um2,4933.61
+matcher_lanes8,core_area_um2,227812
+matcher_lanes8,die_area_um2,227812
+matcher_lanes8,excepted_endpoints,1104
+matcher_lanes8,exceptions,15
+matcher_lanes8,hold_slack_ns,0.016721
+matcher_lanes8,lane_cycles_per_event,64
+matcher_lanes8,max_delays_ns,6
+matcher_lanes8,period_ns,1
+matcher_lanes8,power_mw,196.299
+matcher_lanes8,setup_slack_ns,0.029164
+matcher_lanes8,synth_cells,26287
+matcher_lanes8,timed_endpoints,29877
+matcher_lanes8,wire_length_um,463566
