@@ -30,9 +30,15 @@ the partition's whole sign-off run ends in SIGNOFF PASS (28 checks) and
 the top's in SIGNOFF PASS (29 checks), each with its record check against
 the committed `runs/signoff.csv`. The run ends in RELEASE OPEN: the own
 checks' failing items are the insertion misses listed in `signoff/pending`.
-Later commits change only documents, run records, the pending rows' text
-and the make target of the README's pictures. The RTL is frozen at commit
-`bd7876f` (run 007).
+The RTL is frozen at commit `bd7876f` (run 007). Later commits add the
+eight-lane derivative (next section) behind build constants: both
+four-lane levels synthesize from the current RTL to byte-identical
+netlists (md5 of `1_synth.v`), and every flow change that the derivative
+uses is a setting that is off in the four-lane build, whose grid and tree
+stages rebuild to the same databases. The four-lane figures below are
+those of run 013; its mutant draw, which follows the RTL's text, was
+drawn again by CI at commit `b82e534` and still meets both bars (top 26
+of 30).
 
 Targets of the specification against measured results are listed below.
 
@@ -55,6 +61,55 @@ Targets of the specification against measured results are listed below.
 | Skew | at most 80 ps (requirement 100) at every flop | 39.4 to 55.1 ps | `make clock-check` |
 | Top clock segment | 385 ps, pins of one clock within 30 ps | 372.7 to 401.0 ps (miss, listed), within 6.0 to 16.9 ps | `make clock-check` |
 | Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 1.748% to 2.255% (worst group 0, VSS), workload 1.785% | `make ir` |
+
+## Eight-lane derivative
+
+The eight-lane derivative is built from the same RTL with `make
+VARIANT=lanes8` (eight predicate lanes, six slots, one event per 8 cycles
+or 125 M events/s), into `build/match_partition_lanes8` and
+`build/matcher_lanes8`, and judged by `signoff/match_partition_lanes8.toml`
+and `signoff/matcher_lanes8.toml`, which include the derivative's locked
+limits. The specification gives both builds' figures side by side, and
+the design review names the derivative's findings D1 to D4 and d1 to d5
+with their tests. Its RTL is frozen at commit `35e044d`. The figures below
+come from the layouts of commit `b82e534` (run 018); later commits change
+only documents, pictures and `signoff/pending`.
+
+![Routed eight-lane top level](doc/images/matcher_lanes8_routed.png)
+
+Status: **not signed off.** The partition's whole sign-off run fails on
+lock alone (27 checks pass). The bench's layout (d) bound is corrected for
+eight lanes in `tb/matcher_tb.sv` (commit `546d8db`), so the lock check
+fails at every level of both builds until the lock is renewed with it; the
+sign-off command refuses a pending row for lock. The top's whole run fails on lock and on levels alone (27 checks pass), since levels needs the partition's run to pass.
+
+| Target | Requirement or budget | Measured (run 018) | Source |
+|---|---|---|---|
+| Throughput, rated case | 8.0 cycles per event at 8 lanes | 8.000 (workload, rated pace, layouts a to c; layout (d) 7.923 against its bound of 8.0) | bench |
+| First match latency | at most 24 cycles | 24 (no margin) | bench `latency` |
+| Return path | 32 IDs in 8 beats, no empty beat but a no-ID event's | 0 beats over the rule in 360 events; 8.000 cycles per event in every phase | `make VARIANT=lanes8 return-beats` (run 017) |
+| Setup, SS | no violation in any mode | partition +8.4 ps; top +29.2 ps; flat func +12.1 ps; flat shift -434.1 ps (scan_en into partition 5's clock gates, listed) | sign-off, `make flat-timing` |
+| Hold, FF | no violation in any mode | partition +8.9 ps in every mode; top +20.2 ps func, +16.7 ps shift and capture; flat +9.7 ps func and shift | sign-off, `make flat-timing` |
+| Insertion at every flop | at most 580 ps (requirement 595) | 567.2 func, 568.1 capture, 559.3 to 575.0 shift | `make VARIANT=lanes8 clock-check` |
+| Skew | at most 80 ps (requirement 100) | 35.4 to 44.9 ps | clock check |
+| Partition tree share | 190 ps | 195.2 ps (listed) | clock check |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 19 of 20; top 26 of 30, 19 of 20 | sign-off |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 100% | sign-off |
+| Size | 30,400 synthesized cells planned per partition | partition 30,925 synthesized, 35,914 placed; top 26,287 synthesized | sign-off |
+| Outlines | partition near-square at 53%, at most 25,800 um2; top 2:1, at most 228,500 um2 | 157.626 x 160.650 um, 54.7%; 675.0 x 337.5 um, channels at most 11.93 um | `make floorplan-final` |
+| SLVT share | at most 32% | partition 4.0%, top 21.6% | `make floorplan-final` |
+| Static IR, sign-off | 0.48% partition, 1.92% top | partition 0.33%; top 1.262% (8.83 mV); power 23.34 mW a partition, 196.30 mW at the top | sign-off |
+| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 2.209% to 2.662% (worst group 3, VDD), workload 1.892%; top's own cells at most 1.442%, partition at most 0.783% (shift, column 1) | `make VARIANT=lanes8 ir` |
+
+Open for the derivative: the lock renewal with the corrected bench; the
+flat shift setup of scan_en into partition 5's clock gates (-434.1 ps at
+SS: the top's repair-buffer chain and the partition's own enable chain,
+which the clock gates split by place lengthened; both levels need a
+buffer tree for scan_en and a new layout); the partition tree's 195.2 ps
+against its 190 ps share (every flop meets 580 ps); thin setup margins
+(partition +8.4 ps at sign-off); latency with no margin; and a release
+run of one commit (`make release-lanes8`, on a clean clone beside the
+checkout so that the lock check compares), which has not been run.
 
 ## What is closed and what is open
 
@@ -110,7 +165,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's function checks of both levels (with
-mutants on the top), both levels from RTL to GDS with the partition's
+mutants on the top) of both builds, the eight-lane return-beats bench, both levels from RTL to GDS with the partition's
 equivalence proof, the floorplan check, `signoff run --early` on both
 placed levels, the shift simulation through every chain and the four-state
 reset run on the final netlists, coverage, and the failing case of each
@@ -126,7 +181,9 @@ the final layouts. It ends with one line over both levels and every own
 check (`scripts/release_verdict.py`): RELEASE PASS, RELEASE OPEN where
 every failing item is a row of `signoff/pending`, or RELEASE FAIL, and
 exits 0 only on the first two (`make release-verdict-bad` shows both
-outcomes on made-up inputs). Other targets: `make gds`, `views`,
+outcomes on made-up inputs). `VARIANT=lanes8` runs any of these targets
+on the eight-lane derivative, and `make release-lanes8` runs its release
+run on a clean clone of one commit beside the checkout. Other targets: `make gds`, `views`,
 `gds-top`, `views-top`, `handoff`, `hold-kinds`, `hold-kinds-partition`,
 `picture-top`, `picture-doc`, `ir-maps`.
 
