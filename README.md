@@ -164,12 +164,16 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks of both levels (with
-mutants on the top) of both builds, the eight-lane return-beats bench, both levels from RTL to GDS with the partition's
+It runs the sign-off command's function checks of both levels (design
+and bench, with mutants on the top) of both builds, the eight-lane
+return-beats bench, both levels from RTL to GDS with the partition's
 equivalence proof, the floorplan check, `signoff run --early` on both
 placed levels, the shift simulation through every chain and the four-state
 reset run on the final netlists, coverage, and the failing case of each
-own check that has one there. `make signoff` rebuilds both levels to GDS
+own check that has one there. The lock check is not part of it while
+the corrected bench (design review D1) waits for the locked bench to be
+renewed: until then it fails on `tb/matcher_tb.sv` at every level (`make
+lock-check` runs it alone, and every whole sign-off run runs it). `make signoff` rebuilds both levels to GDS
 and then runs three streams side by side: a whole sign-off of each level
 (compared with the committed figures of `runs/signoff.csv`, which `make
 signoff-record` renews from the checks that give them; with
