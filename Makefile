@@ -143,7 +143,7 @@ $(PARTITION)/3_place.odb: $(PARTITION)/2_floorplan.odb $(FLOW)/place.tcl $(FLOW)
 	$(PNR) $(FLOW)/place.tcl > $(PARTITION)/logs/3_place.log 2>&1
 	cat $(PARTITION)/reports/3_place_summary.rpt
 
-$(PARTITION)/4_cts.odb: $(PARTITION)/3_place.odb $(FLOW)/cts.tcl $(PARTITION_FLOW)
+$(PARTITION)/4_cts.odb: $(PARTITION)/3_place.odb $(FLOW)/cts.tcl $(FLOW)/enable_tree.tcl $(PARTITION_FLOW)
 	$(PARTITION_ENV) CORNERS="$(REPAIR_CORNERS)" SIGNOFF_MODE=func \
 	$(PNR) $(FLOW)/cts.tcl > $(PARTITION)/logs/4_cts.log 2>&1
 	cat $(PARTITION)/reports/4_cts_summary.rpt

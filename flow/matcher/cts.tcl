@@ -70,6 +70,23 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # ----------------------------------------------------------------------------
+# scan_en tree
+# ----------------------------------------------------------------------------
+# With TOP_SCAN_EN_TREE, scan_en reaches the top's flops, the partitions'
+# pins and the mux select gate through a tree built by place
+# (enable_tree.tcl) below its port buffer, in place of the chains of the
+# placement's design repair. It is legalised before the clock cells are
+# placed by hand.
+if {$::env(TOP_SCAN_EN_TREE)} {
+  source [file join [file dirname [info script]] .. partition enable_tree.tcl]
+  rebuild_enable_tree [enable_tree_root scan_en] scan_en_tree \
+    $::env(TOP_SCAN_EN_LEAF_BUFFER) $::env(TOP_SCAN_EN_LEAF_FANOUT) \
+    $::env(TOP_SCAN_EN_NODE_BUFFER) $::env(TOP_SCAN_EN_NODE_FANOUT)
+  global_connect
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Cell placement by hand
 # ----------------------------------------------------------------------------
 # A clock cell goes to the first site at or east of x in the row at y that

@@ -20,3 +20,10 @@ TOP_TRUNK_ROWS        = -19
 # (VDD), one of each net halves the rail to the next strap and to the die
 # edge; east of the last tap, clear of the trunk.
 TOP_EAST_STRAPS       = VDD 664.5 VSS 674.1
+
+# ----------------------------------------------------------------------------
+# scan_en
+# ----------------------------------------------------------------------------
+# The design repair's chain of 16 buffers took scan_en 1.68 ns to
+# partition 5's pin (run 018): a tree built by place in its stead
+TOP_SCAN_EN_TREE      = 1

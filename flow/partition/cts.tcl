@@ -115,6 +115,22 @@ if {$::env(CTS_GATE_SPAN) > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# scan_en tree
+# ----------------------------------------------------------------------------
+# With SCAN_EN_TREE, scan_en reaches its flops and the gates, the split
+# copies among them, through a tree built by place (enable_tree.tcl), in
+# place of the chains of the placement's design repair. The route stage
+# puts the port buffer ahead of it.
+if {$::env(SCAN_EN_TREE)} {
+  source $::env(FLOW_DIR)/enable_tree.tcl
+  rebuild_enable_tree [enable_tree_root scan_en] scan_en_tree \
+    $::env(SCAN_EN_LEAF_BUFFER) $::env(SCAN_EN_LEAF_FANOUT) \
+    $::env(SCAN_EN_NODE_BUFFER) $::env(SCAN_EN_NODE_FANOUT)
+  global_connect
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 clock_tree_synthesis \

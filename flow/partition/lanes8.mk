@@ -18,3 +18,11 @@ PARTITION_CORE_HEIGHT = 156.33
 # 55 to 77 um; split at 40 um, each copy drives its registers directly
 # (latest sink 206.6 -> 182.1 ps from the pin at SS, run 015)
 CTS_GATE_SPAN         = 40
+
+# ----------------------------------------------------------------------------
+# scan_en
+# ----------------------------------------------------------------------------
+# The design repair's chains took scan_en 1.52 ns into the split clock
+# gates (flat shift setup at SS -434.1 ps through partition 5, run 018):
+# a tree built by place in their stead
+SCAN_EN_TREE          = 1

@@ -72,6 +72,14 @@ HOLD_MARGIN           = 10
 # the next stage repairs hold again at this margin with FF alone.
 ROUTED_HOLD_MARGIN    = 8
 CTS_SRAM_DETACH       = 0
+# scan_en: 1 rebuilds its buffer tree by place before the clock tree
+# (flow/partition/enable_tree.tcl), leaf buffers to this many loads, node
+# buffers to this many buffers; 0 leaves the design repair's buffering
+SCAN_EN_TREE          = 0
+SCAN_EN_LEAF_BUFFER   = BUFx4_ASAP7_75t_R
+SCAN_EN_LEAF_FANOUT   = 20
+SCAN_EN_NODE_BUFFER   = BUFx8_ASAP7_75t_R
+SCAN_EN_NODE_FANOUT   = 6
 REPAIR_CORNERS        = SS FF
 
 # ----------------------------------------------------------------------------
@@ -87,7 +95,8 @@ PARTITION_SETTINGS = \
   TAP_CELL TAP_DISTANCE PIN_HOR_LAYER PIN_VER_LAYER PIN_TRACKS PIN_LENGTH \
   GRID_PITCH GRID_M5_PITCH GRID_M5_WIDTH GRID_M6_WIDTH GRID_M6_OFFSET \
   TARGET_UTILIZATION PLACE_DENSITY DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS \
-  CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_SPAN CTS_SRAM_DETACH HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_SPAN CTS_SRAM_DETACH \
+  SCAN_EN_TREE SCAN_EN_LEAF_BUFFER SCAN_EN_LEAF_FANOUT SCAN_EN_NODE_BUFFER SCAN_EN_NODE_FANOUT HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
 
 # The eight-lane derivative's own floorplan and settings
 ifeq ($(VARIANT),lanes8)
