@@ -62,3 +62,19 @@ proc finish_routing {} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# Edits of a routed design routed in place: the first call opens the
+# incremental session before the edits, the second places the changed
+# cells, routes the changed nets in detail and extracts, and the session is
+# closed by the global router's end of increment
+proc route_edits_open {} {
+  follow_edits
+}
+
+proc route_edits {extract_args} {
+  return [follow_edits -detailed -extract_args $extract_args]
+}
+
+proc route_edits_close {} {
+  global_route -end_incremental
+}
