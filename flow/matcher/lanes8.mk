@@ -27,3 +27,11 @@ TOP_EAST_STRAPS       = VDD 664.5 VSS 674.1
 # The design repair's chain of 16 buffers took scan_en 1.68 ns to
 # partition 5's pin (run 018): a tree built by place in its stead
 TOP_SCAN_EN_TREE      = 1
+
+# ----------------------------------------------------------------------------
+# Test trunks
+# ----------------------------------------------------------------------------
+# With the scan_en tree, detailed routing left partition 7's test_clk_1 pin
+# 43.6 ps behind partition 2's at SS (pins of one clock within 30 ps): the
+# trunks are padded again on the routed top
+TOP_TRUNK_ECO         = 1

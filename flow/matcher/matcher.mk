@@ -74,6 +74,8 @@ TOP_BRANCH_SHARE         = 0.2
 # routes; at 20 ps group 1's later pin came 8 ps behind the core trunk's
 # pins after routing, and its flops 1.2 ps over 595 ps at SS
 TOP_TRUNK_ROUTE_LEAD     = 30
+# 1 pads the test trunks again on the routed top (trunk_eco.tcl)
+TOP_TRUNK_ECO            = 0
 TOP_PIN_SLEW             = 25
 # aim of the register branches while the partition's view has no tree: a
 # tap mux and the partition's planned insertion, in ps
@@ -206,10 +208,22 @@ $(MATCHER_BUILD)/5_route.odb: $(MATCHER_BUILD)/4_cts.odb $(MATCHER_FLOW)/route.t
 	grep '^global route' $(MATCHER_BUILD)/logs/5_route.log
 	cat $(MATCHER_BUILD)/reports/5_global_route_spine.rpt $(MATCHER_BUILD)/reports/5_global_route_spine_repaired.rpt
 
+# With TOP_TRUNK_ECO, the test trunks are padded again on the routed top at
+# SS (trunk_eco.tcl) ahead of the hold ECO
+ifeq ($(TOP_TRUNK_ECO),1)
+  TOP_HOLD_ECO_INPUT = 5_1_trunk
+else
+  TOP_HOLD_ECO_INPUT = 5_route
+endif
+
+$(MATCHER_BUILD)/5_1_trunk.odb: $(MATCHER_BUILD)/5_route.odb $(MATCHER_FLOW)/trunk_eco.tcl $(MATCHER_FLOW)/clock_balance.tcl
+	$(MATCHER_ENV) $(PNR) $(MATCHER_FLOW)/trunk_eco.tcl > $(MATCHER_BUILD)/logs/5_1_trunk.log 2>&1
+	grep -E '^(trunk eco|test trunk)' $(MATCHER_BUILD)/logs/5_1_trunk.log
+
 # Hold of the routed top in shift, then in capture, at FF
-$(MATCHER_BUILD)/5_2_eco.odb: $(MATCHER_BUILD)/5_route.odb $(MATCHER_FLOW)/eco.tcl
+$(MATCHER_BUILD)/5_2_eco.odb: $(MATCHER_BUILD)/$(TOP_HOLD_ECO_INPUT).odb $(MATCHER_FLOW)/eco.tcl
 	$(MATCHER_ENV) CORNER=FF PARTITION_LIB=$(BUILD)/$(PARTITION_NAME)/views/match_partition_FF.lib \
-	  SIGNOFF_MODE=shift ECO_INPUT=5_route ECO_OUTPUT=5_2_eco \
+	  SIGNOFF_MODE=shift ECO_INPUT=$(TOP_HOLD_ECO_INPUT) ECO_OUTPUT=5_2_eco \
 	  $(PNR) $(MATCHER_FLOW)/eco.tcl > $(MATCHER_BUILD)/logs/5_2_eco.log 2>&1
 	grep '^eco' $(MATCHER_BUILD)/logs/5_2_eco.log
 
