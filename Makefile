@@ -302,7 +302,8 @@ synth-top-units: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Function checks of both levels with mutants on the top, both levels from
 # RTL to GDS with the partition's equivalence proof, the floorplan check,
-# the early sign-off of both placed levels, the shift and four-state runs on
+# the placement and constraint checks of both routed levels, the shift and
+# four-state runs on
 # the final netlists, coverage, and the failing case of each own check that
 # has one here. Flat timing, the clock check and shift IR run in make
 # signoff, since their runs are long and some items are listed misses.
@@ -311,14 +312,19 @@ SIGNOFF_OUT       = $(BUILD)/signoff
 # layout (d) bound (design review D1) waits for the locked bench to be
 # renewed with it: until then it fails on tb/matcher_tb.sv at every level,
 # and sign-off takes no pending row for a lock item. Whole sign-off runs
-# (make signoff) still run it, and make lock-check runs it alone.
+# (make signoff) still run it, and make lock-check runs it alone. An early
+# run (--early) always runs the lock check, so make ci runs the checks that
+# an early run makes (placement, exceptions, constrained, sdc) with --only
+# on the routed levels instead; make early-partition and early-top remain.
 FUNCTION_CHECKS  ?= design,bench,mutants
 PARTITION_FUNCTION_CHECKS ?= design,bench
+CONSTRAINT_CHECKS ?= placement,exceptions,constrained,sdc
 
-.PHONY: ci function-top function-partition function-lanes8 lock-check early-partition signoff
+.PHONY: ci function-top function-partition function-lanes8 lock-check early-partition signoff \
+        constraints-partition constraints-top
 
-ci: function-top function-partition ci-partition gds views early-partition \
-    gds-top check-floorplan check-floorplan-bad early-top \
+ci: function-top function-partition ci-partition gds views constraints-partition \
+    gds-top check-floorplan check-floorplan-bad constraints-top \
     shift-partition shift-top xprop shift-bad xprop-bad test-modes-bad \
     coverage-check coverage-check-bad clock-check-bad release-verdict-bad \
     function-lanes8
@@ -457,6 +463,13 @@ function-partition:
 lock-check:
 	signoff run signoff/$(TOP_NAME).toml --only lock --out $(SIGNOFF_OUT)/lock_$(TOP_NAME)
 	signoff run signoff/$(PARTITION_NAME).toml --only lock --out $(SIGNOFF_OUT)/lock_$(PARTITION_NAME)
+
+# The checks of an early run, on the routed levels and without the lock
+constraints-partition: gds views
+	signoff run signoff/$(PARTITION_NAME).toml --only $(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/constraints_$(PARTITION_NAME)
+
+constraints-top: gds-top views
+	signoff run signoff/$(TOP_NAME).toml --only $(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/constraints_$(TOP_NAME)
 
 early-partition: $(PARTITION)/3_place.odb
 	signoff run signoff/$(PARTITION_NAME).toml --early $(PARTITION)/3_place.def

@@ -167,13 +167,15 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's function checks of both levels (design
 and bench, with mutants on the top) of both builds, the eight-lane
 return-beats bench, both levels from RTL to GDS with the partition's
-equivalence proof, the floorplan check, `signoff run --early` on both
-placed levels, the shift simulation through every chain and the four-state
+equivalence proof, the floorplan check, the checks of an early run
+(placement, exceptions, constrained, sdc) on both routed levels, the shift simulation through every chain and the four-state
 reset run on the final netlists, coverage, and the failing case of each
 own check that has one there. The lock check is not part of it while
 the corrected bench (design review D1) waits for the locked bench to be
 renewed: until then it fails on `tb/matcher_tb.sv` at every level (`make
-lock-check` runs it alone, and every whole sign-off run runs it). `make signoff` rebuilds both levels to GDS
+lock-check` runs it alone, and every whole sign-off run runs it); since
+`signoff run --early` always runs it, `make early-partition` and `make
+early-top` are not part of it either. `make signoff` rebuilds both levels to GDS
 and then runs three streams side by side: a whole sign-off of each level
 (compared with the committed figures of `runs/signoff.csv`, which `make
 signoff-record` renews from the checks that give them; with
