@@ -40,19 +40,19 @@ match_partition_lanes8,bench_pace_single_words_cycles_per_event,8
 match_partition_lanes8,bench_rated_cycles_per_event,8
 match_partition_lanes8,bench_repeats_cycles_per_event,6
 match_partition_lanes8,bench_table_order_cycles_per_event,7.252
-match_partition_lanes8,cell_area_um2,5849.74
+match_partition_lanes8,cell_area_um2,5870.58
 match_partition_lanes8,core_area_um2,23966.3
 match_partition_lanes8,die_area_um2,25322.6
 match_partition_lanes8,excepted_endpoints,16626
 match_partition_lanes8,exceptions,5
-match_partition_lanes8,hold_slack_ns,0.008889
+match_partition_lanes8,hold_slack_ns,0.008464
 match_partition_lanes8,max_delays_ns,12
 match_partition_lanes8,period_ns,1
-match_partition_lanes8,power_mw,23.34
-match_partition_lanes8,setup_slack_ns,0.008396
+match_partition_lanes8,power_mw,23.2672
+match_partition_lanes8,setup_slack_ns,0.020126
 match_partition_lanes8,synth_cells,30925
 match_partition_lanes8,timed_endpoints,48454
-match_partition_lanes8,wire_length_um,384531
+match_partition_lanes8,wire_length_um,374633
 matcher,bench_cycles_per_event,16
 matcher,bench_first_match_cycles,24
 matcher,bench_heavy_repeats_cycles_per_event,8
@@ -95,17 +95,17 @@ matcher_lanes8,bench_pace_single_words_cycles_per_event,8
 matcher_lanes8,bench_rated_cycles_per_event,8
 matcher_lanes8,bench_repeats_cycles_per_event,6
 matcher_lanes8,bench_table_order_cycles_per_event,7.252
-matcher_lanes8,cell_area_um2,4933.61
+matcher_lanes8,cell_area_um2,4900.06
 matcher_lanes8,core_area_um2,227812
 matcher_lanes8,die_area_um2,227812
 matcher_lanes8,excepted_endpoints,1104
 matcher_lanes8,exceptions,15
-matcher_lanes8,hold_slack_ns,0.016721
+matcher_lanes8,hold_slack_ns,0.017932
 matcher_lanes8,lane_cycles_per_event,64
 matcher_lanes8,max_delays_ns,6
 matcher_lanes8,period_ns,1
-matcher_lanes8,power_mw,196.299
-matcher_lanes8,setup_slack_ns,0.029164
-matcher_lanes8,synth_cells,26287
+matcher_lanes8,power_mw,195.73
+matcher_lanes8,setup_slack_ns,0.028888
+matcher_lanes8,synth_cells,26590
 matcher_lanes8,timed_endpoints,29877
-matcher_lanes8,wire_length_um,463566
+matcher_lanes8,wire_length_um,421660
