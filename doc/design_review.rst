@@ -254,7 +254,7 @@ D4    The release met 595 ps of insertion by    serious   A budget of 580 ps at 
       1.4 ps. The derivative's trunk to the               every mode, split as 390 ps of top      in every mode on the
       far tap grows from 729 to about 775 um              segment and 190 ps of partition tree.   derivative's routed design
       (about 16 ps) and its partition tree                The partition's clock gates are split   (runs 015 and 016, and the
-      grows, about 615 ps before any saving,              at 40 um, the rail stacks' M6 pads      closure run 018)
+      grows, about 615 ps before any saving,              at 40 um, the rail stacks' M6 pads      closure runs 018 and 019)
       and a denser top grid slowed the M6                 trimmed and the trunk moved 19 rows
       trunk by about 20 ps in a release trial.            south of the spine centre. Grid
                                                           additions stay east of the trunk's
@@ -289,5 +289,7 @@ d5    The specification's per-LANES text        minor     The specification give
 
 All findings have a fix in the RTL, the bench, the layout settings or
 *Subscription matcher: specification*. D4 and d4 are judged on the
-derivative's routed layouts by run 018. Runs 015 and 016 show the clock
-savings only as trials.
+derivative's routed layouts by run 018, and again on the layouts of run
+019, whose scan_en trees and routed test trunks closed the partition's
+190 ps share and the flat shift timing that run 018 left open. Runs 015
+and 016 show the clock savings only as trials.

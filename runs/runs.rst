@@ -45,12 +45,15 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 014  matcher (8L)     final     +72.5  0.0    +20.3     5          0      227,812.5   .       first pass (flow figures)
 018  partition (8L)   final     +8.4   0.0    +8.9      0          0      25,322.6    35,914  derivative, FAIL on lock
 018  matcher (8L)     final     +29.2  0.0    +16.7     1          0      227,812.5   36,680  derivative, FAIL on lock
+019  partition (8L)   final     +20.1  0.0    +8.5      0          0      25,322.6    35,678  scan_en tree, FAIL on lock
+019  matcher (8L)     final     +28.9  0.0    +17.9     4          0      227,812.5   34,708  scan_en tree, FAIL on lock
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
 Rows marked (8L) are the eight-lane derivative's levels
 (``match_partition_lanes8`` and ``matcher_lanes8``). Runs 015 and 016
 (its partition tree and top trunk trials) and 017 (its return path, no
-layout) are recorded apart. Run 008 (top clock trials in a scratch copy) and run 010 (shift timing
+layout) are recorded apart; run 019 gives its scan_en trees and routed test
+trunks. Run 008 (top clock trials in a scratch copy) and run 010 (shift timing
 and hold repair, on working layouts) are recorded apart. Run 012 gives
 sign-off's slack check only, on working layouts. The final rows'
 overflow is that of the stage's own global route, against the capacity

@@ -34,8 +34,9 @@ The RTL is frozen at commit `bd7876f` (run 007). Later commits add the
 eight-lane derivative (next section) behind build constants: both
 four-lane levels synthesize from the current RTL to byte-identical
 netlists (md5 of `1_synth.v`), and every flow change that the derivative
-uses is a setting that is off in the four-lane build, whose grid and tree
-stages rebuild to the same databases. The four-lane figures below are
+uses is a setting that is off in the four-lane build, whose layout stages
+rebuild to byte-identical DEF files (run 019: the partition from
+floorplan to tree, the top from floorplan to its second ECO stage). The four-lane figures below are
 those of run 013; its mutant draw, which follows the RTL's text, was
 drawn again by CI at commit `b82e534` and still meets both bars (top 26
 of 30).
@@ -72,8 +73,9 @@ and `signoff/matcher_lanes8.toml`, which include the derivative's locked
 limits. The specification gives both builds' figures side by side, and
 the design review names the derivative's findings D1 to D4 and d1 to d5
 with their tests. Its RTL is frozen at commit `35e044d`. The figures below
-come from the layouts of commit `b82e534` (run 018); later commits change
-only documents, pictures and `signoff/pending`.
+come from the layouts of commit `6574491` (run 019,
+`runs/019_lanes8_scan_enable.rst`); later commits change only make ci's
+targets, documents, pictures and records.
 
 ![Routed eight-lane top level](doc/images/matcher_lanes8_routed.png)
 
@@ -81,35 +83,50 @@ Status: **not signed off.** The partition's whole sign-off run fails on
 lock alone (27 checks pass). The bench's layout (d) bound is corrected for
 eight lanes in `tb/matcher_tb.sv` (commit `546d8db`), so the lock check
 fails at every level of both builds until the lock is renewed with it; the
-sign-off command refuses a pending row for lock. The top's whole run fails on lock and on levels alone (27 checks pass), since levels needs the partition's run to pass.
+sign-off command refuses a pending row for lock. The top's whole run fails on lock and on levels alone (27 checks pass), since levels needs the partition's run to pass. Every own check
+of the derivative passes on these layouts: flat timing in every mode and
+corner, the clock check at every flop, the shift and four-state runs, the
+floorplan check and the drop check of both levels added.
 
-| Target | Requirement or budget | Measured (run 018) | Source |
+| Target | Requirement or budget | Measured (run 019) | Source |
 |---|---|---|---|
 | Throughput, rated case | 8.0 cycles per event at 8 lanes | 8.000 (workload, rated pace, layouts a to c; layout (d) 7.923 against its bound of 8.0) | bench |
 | First match latency | at most 24 cycles | 24 (no margin) | bench `latency` |
 | Return path | 32 IDs in 8 beats, no empty beat but a no-ID event's | 0 beats over the rule in 360 events; 8.000 cycles per event in every phase | `make VARIANT=lanes8 return-beats` (run 017) |
-| Setup, SS | no violation in any mode | partition +8.4 ps; top +29.2 ps; flat func +12.1 ps; flat shift -434.1 ps (scan_en into partition 5's clock gates, listed) | sign-off, `make flat-timing` |
-| Hold, FF | no violation in any mode | partition +8.9 ps in every mode; top +20.2 ps func, +16.7 ps shift and capture; flat +9.7 ps func and shift | sign-off, `make flat-timing` |
-| Insertion at every flop | at most 580 ps (requirement 595) | 567.2 func, 568.1 capture, 559.3 to 575.0 shift | `make VARIANT=lanes8 clock-check` |
-| Skew | at most 80 ps (requirement 100) | 35.4 to 44.9 ps | clock check |
-| Partition tree share | 190 ps | 195.2 ps (listed) | clock check |
+| Setup, SS | no violation in any mode | partition +20.1 ps; top +28.9 ps; flat +13.6 ps func, +303.5 ps shift, +1,721.5 ps capture | sign-off, `make VARIANT=lanes8 flat-timing` |
+| Hold, FF | no violation in any mode | partition +8.5 ps in every mode; top +17.9 ps in every mode; flat +8.7 ps in func, shift and capture | sign-off, `make VARIANT=lanes8 flat-timing` |
+| Insertion at every flop | at most 580 ps (requirement 595) | 545.3 func, 548.0 capture, 537.6 to 550.0 shift | `make VARIANT=lanes8 clock-check` |
+| Skew | at most 80 ps (requirement 100) | 26.4 to 41.7 ps | clock check |
+| Top segment, pins of one clock | 390 ps, within 30 ps | 358.2 to 370.6 ps, within 1.0 to 13.3 ps | clock check |
+| Partition tree share | 190 ps | 181.8 ps | clock check |
 | Mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 19 of 20; top 26 of 30, 19 of 20 | sign-off |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 100% | sign-off |
-| Size | 30,400 synthesized cells planned per partition | partition 30,925 synthesized, 35,914 placed; top 26,287 synthesized | sign-off |
-| Outlines | partition near-square at 53%, at most 25,800 um2; top 2:1, at most 228,500 um2 | 157.626 x 160.650 um, 54.7%; 675.0 x 337.5 um, channels at most 11.93 um | `make floorplan-final` |
-| SLVT share | at most 32% | partition 4.0%, top 21.6% | `make floorplan-final` |
-| Static IR, sign-off | 0.48% partition, 1.92% top | partition 0.33%; top 1.262% (8.83 mV); power 23.34 mW a partition, 196.30 mW at the top | sign-off |
-| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 2.209% to 2.662% (worst group 3, VDD), workload 1.892%; top's own cells at most 1.442%, partition at most 0.783% (shift, column 1) | `make VARIANT=lanes8 ir` |
+| Size | 30,400 synthesized cells planned per partition | partition 30,925 synthesized, 35,678 placed; top 26,590 synthesized, 34,708 placed | sign-off |
+| Outlines | partition near-square at 53%, at most 25,800 um2; top 2:1, at most 228,500 um2 | 157.626 x 160.650 um, 54.8%; 675.0 x 337.5 um, channels at most 11.93 um | `make VARIANT=lanes8 floorplan-final` |
+| SLVT share | at most 32% | partition 3.2%, top 23.9% | `make VARIANT=lanes8 floorplan-final` |
+| Static IR, sign-off | 0.48% partition, 1.92% top | partition 0.33% (2.29 mV); top 1.258% (8.80 mV); power 23.27 mW a partition, 195.73 mW at the top | sign-off |
+| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 2.189% to 2.667% (worst group 3, VDD), workload 1.885%; top's own cells at most 1.463%, landing at most 1.971% (limit 2.2%), partition at most 0.792% (shift, column 1, VDD, limit 0.8%) | `make VARIANT=lanes8 ir` |
 
-Open for the derivative: the lock renewal with the corrected bench; the
-flat shift setup of scan_en into partition 5's clock gates (-434.1 ps at
-SS: the top's repair-buffer chain and the partition's own enable chain,
-which the clock gates split by place lengthened; both levels need a
-buffer tree for scan_en and a new layout); the partition tree's 195.2 ps
-against its 190 ps share (every flop meets 580 ps); thin setup margins
-(partition +8.4 ps at sign-off); latency with no margin; and a release
-run of one commit (`make release-lanes8`, on a clean clone beside the
-checkout so that the lock check compares), which has not been run.
+Run 019 closed what run 018 had left open in the layout. scan_en, which
+the flow holds by case analysis and no timing repair sees, had been
+buffered by the design repair as chains (16 stages to partition 5's pin,
+19 more inside it to the split clock gates; flat shift setup -434.1 ps):
+it now reaches its loads through a tree built by place at both levels
+(`flow/partition/enable_tree.tcl`), and the flat shift setup reads +303.5
+ps. The partition's tree came down from 195.2 to 181.8 ps with the chains
+gone. A stage on the routed top pads the test trunks again on extracted
+wires (`flow/matcher/trunk_eco.tcl`), since detailed routing had left one
+test clock's two partition pins 43.6 ps apart. Both are settings that are
+off in the four-lane build.
+
+Open for the derivative: the lock renewal with the corrected bench, and
+with it a whole sign-off that passes (the top's levels check follows the
+partition's run), until which make ci leaves out the lock check and the
+early runs (see Building and testing); thin margins (flat func setup
++13.6 ps at SS, hold +8.5 to +8.7 ps at FF, the partition's own drop
+0.792% against its 0.8% share); latency with no margin; and a release run of one
+commit (`make release-lanes8`, on a clean clone beside the checkout so
+that the lock check compares), which has not been run.
 
 ## What is closed and what is open
 
@@ -140,7 +157,10 @@ Open (details and figures in `signoff/pending` and run 013):
   but shift groups 1 and 2, and meets the requirement's 595 ps by only
   1.4 ps (593.6 ps, 589.8 in release 1.1); the top's segment reads up to
   401.0 ps against 385, and the partition's own tree 195.1 ps from its pin
-  against the plan's 185 ps;
+  against the plan's 185 ps (in the derivative, a scan_en tree in place of
+  the design repair's chains took the partition's tree from 195.2 to 181.8
+  ps, run 019; not tried in the four-lane build, whose layouts stay those
+  of release 1.2);
 - a reshuffled mutant draw (`--seed 2`) catches 24 of 30 at the top and
   20 of 20 in control (run 012, not drawn again on these layouts); its six
   other survivors pass every bench run on hand-made copies and, by reading
