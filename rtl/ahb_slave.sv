@@ -32,6 +32,7 @@ module ahb_slave
   output logic [255:0]  stage_data,
   input  logic          command_taken,
   input  logic          command_sent,
+  input  logic          command_started,
   input  logic          core_running,
 
   output logic          snapshot_request,
@@ -71,6 +72,7 @@ module ahb_slave
   // in the first cycle after a fabric reset, for STATUS and for recovery.
   logic taken_synced;
   logic sent_synced;
+  logic started_synced;
   logic running_synced;
   logic snapshot_ack_synced;
 
@@ -86,6 +88,13 @@ module ahb_slave
     .rst_n (1'b1),
     .d     (command_sent),
     .q     (sent_synced)
+  );
+
+  sync_cell u_started_sync (
+    .clk   (fabric_clock),
+    .rst_n (1'b1),
+    .d     (command_started),
+    .q     (started_synced)
   );
 
   sync_cell u_running_sync (
@@ -240,8 +249,21 @@ module ahb_slave
   // --------------------------------------------------------------------------
   // Command handshake
   // --------------------------------------------------------------------------
-  // The request ends when the core reports the write sent, or when the core
-  // domain is seen in reset first, which aborts the command.
+  // The request ends when the core reports the word written in every target.
+  // A core reset aborts it only if none of the write had left the core; one
+  // that had is sent again after the reset. The started flag is read a cycle
+  // after the reset is seen, because it rose at least a core cycle before
+  // the core stopped running and may pass its synchronizer a cycle later.
+  logic core_reset_seen;
+
+  always_ff @(posedge fabric_clock) begin
+    if (!fabric_reset_n) begin
+      core_reset_seen <= 1'b0;
+    end else begin
+      core_reset_seen <= status_core_reset;
+    end
+  end
+
   always_ff @(posedge fabric_clock) begin
     if (!fabric_reset_n) begin
       command_request <= 1'b0;
@@ -253,7 +275,7 @@ module ahb_slave
         aborted         <= 1'b0;
       end else if (command_request & sent_synced) begin
         command_request <= 1'b0;
-      end else if (command_request & status_core_reset) begin
+      end else if (command_request & status_core_reset & core_reset_seen & ~started_synced) begin
         command_request <= 1'b0;
         aborted         <= 1'b1;
       end

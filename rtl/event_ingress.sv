@@ -21,6 +21,7 @@ module event_ingress
   input  logic [2:0]                 tw_target,
   input  logic [9:0]                 tw_address,
   input  logic [DIR_WORD_BITS-1:0]   tw_data,
+  output logic                       tw_started,
   output logic                       tw_done,
 
   // broadcast bus and returned credits
@@ -153,12 +154,13 @@ module event_ingress
   // after tw_valid. tw_done is registered too, and the loader still shows
   // tw_valid in its cycle.
   logic table_pending;
+  logic table_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_pending <= 1'b0;
     end else begin
-      table_pending <= tw_valid & ~tw_done & ~table_final;
+      table_pending <= tw_valid & ~tw_done & ~table_final & ~table_waiting;
     end
   end
 
@@ -177,11 +179,47 @@ module event_ingress
     if (!rst_n) begin
       table_busy <= 1'b0;
       table_half <= 2'd0;
-      tw_done    <= 1'b0;
     end else begin
       table_busy <= table_send & ~table_final;
       table_half <= table_send_half + 2'd1;
-      tw_done    <= table_final;
+    end
+  end
+
+  assign tw_started = table_start;
+
+  // --------------------------------------------------------------------------
+  // Table write completion
+  // --------------------------------------------------------------------------
+  // A targeted partition has written the word once it has returned one credit
+  // more than it owed when the write started. Credits of slots that an abort
+  // frees later are added, since those may come back first; the slots of
+  // complete later items are freed only after the write, in arrival order.
+  logic [PARTITIONS-1:0][2:0] table_owed;
+  logic                       table_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_owed <= '0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (table_start & table_mask[p]) begin
+          table_owed[p] <= 3'(SLOTS) - credit_count[p] + 3'd1 - 3'(credit[p]);
+        end else if (table_owed[p] != 3'd0) begin
+          table_owed[p] <= table_owed[p] + 3'(send_abort) - 3'(credit[p]);
+        end
+      end
+    end
+  end
+
+  assign table_written = table_owed == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_waiting <= 1'b0;
+      tw_done       <= 1'b0;
+    end else begin
+      table_waiting <= table_final | (table_waiting & ~table_written);
+      tw_done       <= table_waiting & table_written;
     end
   end
 

@@ -296,11 +296,21 @@ module match_dedup
     assign no_join    = 1'b0;
     assign emit       = ~skid_valid & (full_beat | event_end);
   end else begin : g_send_partial
-    // A partial beat waits only while the lookup stage takes IDs of its
-    // event, which reach the packer next cycle. Repeats among them are not
-    // yet known.
+    // An event's first beat leaves with the IDs it has. A later partial beat
+    // waits only while the lookup stage takes IDs of its event, which reach
+    // the packer next cycle. Repeats among them are not yet known.
+    logic first_pending;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_pending <= 1'b1;
+      end else if (emit) begin
+        first_pending <= emit_last;
+      end
+    end
+
     assign full_beat = consume ? (joined_count >= PACK_BITS'(4)) : (pack_count >= PACK_BITS'(4));
-    assign no_join   = ~(lookup_take & (|lookup_valid));
+    assign no_join   = ~(lookup_take & (|lookup_valid)) | first_pending;
     assign emit      = ~skid_valid & (full_beat | event_end | ((combined_count != '0) & no_join));
   end
 

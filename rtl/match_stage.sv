@@ -180,9 +180,6 @@ module match_stage
   // ------------------------------------------------------------------------
   // Packer and result port
   // ------------------------------------------------------------------------
-  // The hits one register behind the filter output tell the packer whether
-  // more IDs of the event can arrive in the next cycle. A hit that the filter
-  // later drops only delays a partial beat by one cycle.
   result_packer #(
     .INPUTS  (WORDS),
     .DEPTH   (QUEUE_DEPTH),
@@ -194,7 +191,6 @@ module match_stage
     .id             (pass_id),
     .event_end      (pass_end),
     .event_overflow (pass_overflow),
-    .more_ids       (|hit_valid),
     .room           (stage_ready),
     .result_valid   (result_valid),
     .result_ready   (result_ready),

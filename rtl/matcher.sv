@@ -84,6 +84,7 @@ module matcher
   logic [DIR_WORD_BITS-1:0] stage_data;
   logic                     command_taken;
   logic                     command_sent;
+  logic                     command_started;
   logic                     core_running;
   logic                     snapshot_request;
   logic                     snapshot_ack;
@@ -115,6 +116,7 @@ module matcher
     .stage_data         (stage_data),
     .command_taken      (command_taken),
     .command_sent       (command_sent),
+    .command_started    (command_started),
     .core_running       (core_running),
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
@@ -129,6 +131,7 @@ module matcher
   logic [2:0]               tw_target;
   logic [9:0]               tw_address;
   logic [DIR_WORD_BITS-1:0] tw_data;
+  logic                     tw_started;
   logic                     tw_done;
   logic                     core_ready;
   logic                     event_accepted;
@@ -146,6 +149,7 @@ module matcher
     .stage_data         (stage_data),
     .command_taken      (command_taken),
     .command_sent       (command_sent),
+    .command_started    (command_started),
     .core_running       (core_running),
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
@@ -158,6 +162,7 @@ module matcher
     .tw_target          (tw_target),
     .tw_address         (tw_address),
     .tw_data            (tw_data),
+    .tw_started         (tw_started),
     .tw_done            (tw_done),
     .core_ready         (core_ready),
     .event_accepted     (event_accepted),
@@ -190,6 +195,7 @@ module matcher
     .tw_target       (tw_target),
     .tw_address      (tw_address),
     .tw_data         (tw_data),
+    .tw_started      (tw_started),
     .tw_done         (tw_done),
     .bcast_valid     (bcast_valid),
     .bcast_ctrl      (bcast_ctrl),

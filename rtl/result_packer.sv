@@ -17,7 +17,6 @@ module result_packer
   input  logic [INPUTS-1:0][SUB_ID_BITS-1:0] id,
   input  logic                               event_end,
   input  logic                               event_overflow,
-  input  logic                               more_ids,
 
   // space for RESERVE more beats
   output logic                               room,
@@ -87,13 +86,12 @@ module result_packer
   // ------------------------------------------------------------------------
   // Beat decision
   // ------------------------------------------------------------------------
-  // With four lanes a partial beat waits only while IDs of its event are one
-  // cycle away, so the first IDs of an event are never held back until its
-  // end. With eight lanes a beat leaves only once an ID beyond it arrives or
-  // its event ends, so every beat but the last is full and the last flag
-  // rides on an ID beat. A cluster read in one cycle brings its end with its
-  // IDs, so the latency case does not wait.
-  localparam bit HOLD_PARTIAL = LANES >= 8;
+  // A beat leaves only once an ID beyond it arrives or its event ends, so
+  // every beat but the last is full and the last flag rides on an ID beat.
+  // With four lanes a cluster of three or four words is read over two
+  // cycles, so the event's first beat leaves with the IDs it has, which keeps
+  // the first match off the second cycle. Later beats wait as with eight.
+  localparam bit FIRST_AT_ONCE = LANES < 8;
 
   result_beat_t                         beat;
   logic                                 beat_valid;
@@ -102,89 +100,64 @@ module result_packer
   logic [HELD_BITS-1:0]                 held_count_next;
   logic                                 held_closed_next;
   logic                                 held_overflow_next;
+  logic                                 first_pending;
 
-  if (HOLD_PARTIAL) begin : g_hold_partial
-    always_comb begin
-      beat               = '0;
-      beat_valid         = 1'b0;
-      beat_count         = '0;
-      held_id_next       = low_id;
-      held_count_next    = '0;
-      held_closed_next   = 1'b0;
-      held_overflow_next = 1'b0;
+  always_comb begin
+    beat               = '0;
+    beat_valid         = 1'b0;
+    beat_count         = '0;
+    held_id_next       = low_id;
+    held_count_next    = '0;
+    held_closed_next   = 1'b0;
+    held_overflow_next = 1'b0;
 
-      if (held_closed) begin
-        beat_valid         = 1'b1;
-        beat_count         = held_count;
-        beat.ids           = held_id;
-        beat.last          = 1'b1;
-        beat.overflow      = held_overflow;
-        held_count_next    = input_count;
-        held_closed_next   = event_end;
-        held_overflow_next = event_overflow;
-      end else if (total > TOTAL_BITS'(BEAT_IDS)) begin
-        beat_valid         = 1'b1;
-        beat_count         = HELD_BITS'(BEAT_IDS);
-        beat.ids           = low_id;
-        held_id_next       = high_id;
-        held_count_next    = HELD_BITS'(total - TOTAL_BITS'(BEAT_IDS));
-        held_closed_next   = event_end;
-        held_overflow_next = event_overflow;
-      end else if (event_end) begin
-        beat_valid         = 1'b1;
-        beat_count         = HELD_BITS'(total);
-        beat.ids           = low_id;
-        beat.last          = 1'b1;
-        beat.overflow      = event_overflow;
-      end else begin
-        held_count_next    = HELD_BITS'(total);
-      end
+    if (held_closed) begin
+      beat_valid         = 1'b1;
+      beat_count         = held_count;
+      beat.ids           = held_id;
+      beat.last          = 1'b1;
+      beat.overflow      = held_overflow;
+      held_count_next    = input_count;
+      held_closed_next   = event_end;
+      held_overflow_next = event_overflow;
+    end else if (total > TOTAL_BITS'(BEAT_IDS)) begin
+      beat_valid         = 1'b1;
+      beat_count         = HELD_BITS'(BEAT_IDS);
+      beat.ids           = low_id;
+      held_id_next       = high_id;
+      held_count_next    = HELD_BITS'(total - TOTAL_BITS'(BEAT_IDS));
+      held_closed_next   = event_end;
+      held_overflow_next = event_overflow;
+    end else if (event_end) begin
+      beat_valid         = 1'b1;
+      beat_count         = HELD_BITS'(total);
+      beat.ids           = low_id;
+      beat.last          = 1'b1;
+      beat.overflow      = event_overflow;
+    end else if (FIRST_AT_ONCE && first_pending && total != '0) begin
+      beat_valid         = 1'b1;
+      beat_count         = HELD_BITS'(total);
+      beat.ids           = low_id;
+    end else begin
+      held_count_next    = HELD_BITS'(total);
+    end
 
-      for (int s = 0; s < BEAT_IDS; s++) begin
-        beat.slot_valid[s] = HELD_BITS'(s) < beat_count;
+    for (int s = 0; s < BEAT_IDS; s++) begin
+      beat.slot_valid[s] = HELD_BITS'(s) < beat_count;
+    end
+  end
+
+  // no beat of the current event has left yet
+  if (FIRST_AT_ONCE) begin : g_first_at_once
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_pending <= 1'b1;
+      end else if (beat_valid) begin
+        first_pending <= beat.last;
       end
     end
-  end else begin : g_send_partial
-    always_comb begin
-      beat               = '0;
-      beat_valid         = 1'b0;
-      beat_count         = '0;
-      held_id_next       = low_id;
-      held_count_next    = '0;
-      held_closed_next   = 1'b0;
-      held_overflow_next = 1'b0;
-
-      if (held_closed) begin
-        beat_valid         = 1'b1;
-        beat_count         = held_count;
-        beat.ids           = held_id;
-        beat.last          = 1'b1;
-        beat.overflow      = held_overflow;
-        held_count_next    = input_count;
-        held_closed_next   = event_end;
-        held_overflow_next = event_overflow;
-      end else if (total > TOTAL_BITS'(BEAT_IDS)) begin
-        beat_valid         = 1'b1;
-        beat_count         = HELD_BITS'(BEAT_IDS);
-        beat.ids           = low_id;
-        held_id_next       = high_id;
-        held_count_next    = HELD_BITS'(total - TOTAL_BITS'(BEAT_IDS));
-        held_closed_next   = event_end;
-        held_overflow_next = event_overflow;
-      end else if (event_end || total == TOTAL_BITS'(BEAT_IDS) || (total != '0 && !more_ids)) begin
-        beat_valid         = 1'b1;
-        beat_count         = HELD_BITS'(total);
-        beat.ids           = low_id;
-        beat.last          = event_end;
-        beat.overflow      = event_end & event_overflow;
-      end else begin
-        held_count_next    = HELD_BITS'(total);
-      end
-
-      for (int s = 0; s < BEAT_IDS; s++) begin
-        beat.slot_valid[s] = HELD_BITS'(s) < beat_count;
-      end
-    end
+  end else begin : g_first_held
+    assign first_pending = 1'b0;
   end
 
   always_ff @(posedge clk) begin

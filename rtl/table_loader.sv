@@ -14,6 +14,7 @@ module table_loader (
   input  logic [255:0]  stage_data,
   output logic          command_taken,
   output logic          command_sent,
+  output logic          command_started,
   output logic          core_running,
 
   input  logic          snapshot_request,
@@ -28,6 +29,7 @@ module table_loader (
   output logic [2:0]    tw_target,
   output logic [9:0]    tw_address,
   output logic [255:0]  tw_data,
+  input  logic          tw_started,
   input  logic          tw_done,
 
   input  logic          core_ready,
@@ -71,7 +73,7 @@ module table_loader (
   // Command handshake
   // --------------------------------------------------------------------------
   // taken marks the staging registers as in use until the core is idle
-  // again; sent tells the fabric side that the write has left.
+  // again; sent tells the fabric side that every target has the word.
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
       command_taken <= 1'b0;
@@ -87,6 +89,17 @@ module table_loader (
     end else if (!request_synced) begin
       command_taken <= 1'b0;
       command_sent  <= 1'b0;
+    end
+  end
+
+  // A write that has started to leave is sent again after a core reset, so
+  // the flag keeps its value through the reset. It clears once the core runs
+  // with no request, when the request synchronizer has settled again.
+  always_ff @(posedge core_clock) begin
+    if (core_reset_n & core_running & ~request_synced) begin
+      command_started <= 1'b0;
+    end else if (core_reset_n & tw_started) begin
+      command_started <= 1'b1;
     end
   end
 
