@@ -13,6 +13,7 @@ include tests/shift.mk
 include tests/coverage.mk
 include tests/test_modes.mk
 include tests/beats.mk
+include tests/directed.mk
 include scripts/checks.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -300,39 +301,34 @@ synth-top-units: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Function checks of both levels with mutants on the top, both levels from
-# RTL to GDS with the partition's equivalence proof, the floorplan check,
-# the placement and constraint checks of both routed levels, the shift and
-# four-state runs on
-# the final netlists, coverage, and the failing case of each own check that
-# has one here. Flat timing, the clock check and shift IR run in make
-# signoff, since their runs are long and some items are listed misses.
+# Function checks of both levels with the lock check and mutants on the top,
+# both levels from RTL to GDS with the partition's equivalence proof, the
+# floorplan check, the early sign-off of both placed levels, the shift and
+# four-state runs on the final netlists, coverage, the directed tests, and
+# the failing case of each own check that has one here. The eight-lane
+# derivative gets the same function, early and directed runs. Flat timing,
+# the clock check and shift IR run in make signoff, since their runs are
+# long and some items are listed misses.
 SIGNOFF_OUT       = $(BUILD)/signoff
-# The lock check is left out of make ci while the bench's corrected
-# layout (d) bound (design review D1) waits for the locked bench to be
-# renewed with it: until then it fails on tb/matcher_tb.sv at every level,
-# and sign-off takes no pending row for a lock item. Whole sign-off runs
-# (make signoff) still run it, and make lock-check runs it alone. An early
-# run (--early) always runs the lock check, so make ci runs the checks that
-# an early run makes (placement, exceptions, constrained, sdc) with --only
-# on the routed levels instead; make early-partition and early-top remain.
-FUNCTION_CHECKS  ?= design,bench,mutants
-PARTITION_FUNCTION_CHECKS ?= design,bench
+FUNCTION_CHECKS  ?= lock,design,bench,mutants
+PARTITION_FUNCTION_CHECKS ?= lock,design,bench
 CONSTRAINT_CHECKS ?= placement,exceptions,constrained,sdc
 
 .PHONY: ci function-top function-partition function-lanes8 lock-check early-partition signoff \
         constraints-partition constraints-top
 
-ci: function-top function-partition ci-partition gds views constraints-partition \
-    gds-top check-floorplan check-floorplan-bad constraints-top \
+ci: function-top function-partition ci-partition gds views early-partition \
+    gds-top check-floorplan check-floorplan-bad early-top \
     shift-partition shift-top xprop shift-bad xprop-bad test-modes-bad \
     coverage-check coverage-check-bad clock-check-bad release-verdict-bad \
-    function-lanes8
+    directed function-lanes8
 
 # The eight-lane derivative's function checks: the bench at both levels,
-# mutants at the top, and the return path's directed test
+# mutants at the top, the early runs of both placed levels, and the
+# directed tests
 function-lanes8:
-	$(MAKE) --no-print-directory VARIANT=lanes8 function-top function-partition return-beats
+	$(MAKE) --no-print-directory VARIANT=lanes8 function-top function-partition return-beats \
+	  early-partition early-top directed
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -464,7 +460,7 @@ lock-check:
 	signoff run signoff/$(TOP_NAME).toml --only lock --out $(SIGNOFF_OUT)/lock_$(TOP_NAME)
 	signoff run signoff/$(PARTITION_NAME).toml --only lock --out $(SIGNOFF_OUT)/lock_$(PARTITION_NAME)
 
-# The checks of an early run, on the routed levels and without the lock
+# The checks of an early run, on the routed levels
 constraints-partition: gds views
 	signoff run signoff/$(PARTITION_NAME).toml --only $(CONSTRAINT_CHECKS) --out $(SIGNOFF_OUT)/constraints_$(PARTITION_NAME)
 

@@ -96,11 +96,21 @@ names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "AHB-Lite burst, protection and lock signals, which the interface specification (section 2.1) lists as ignored, and htrans[0], which tells SEQ from NONSEQ and BUSY from IDLE: the slave answers SEQ and NONSEQ alike and BUSY like IDLE"
 
 # ----------------------------------------------------------------------------
+# Directed tests
+# ----------------------------------------------------------------------------
+# Core resets against table writes, the latency case with clusters of one to
+# four words, and the rate with 32 matched subscribers (make directed)
+[[extra_bench]]
+top   = "directed_tb"
+files = ["tests/directed/directed_tb.sv"]
+plusargs = ["+seed=7"]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.command_request", "u_ahb_slave.snapshot_request", "u_table_loader.command_sent",
+from   = ["u_ahb_slave.command_request", "u_ahb_slave.snapshot_request", "u_table_loader.command_sent", "u_table_loader.command_started",
           "u_table_loader.command_taken", "u_table_loader.core_running", "u_table_loader.snapshot_ack"]
 reason = "command and snapshot handshakes between the fabric and core clocks, each through a two-flop sync_cell"
 
