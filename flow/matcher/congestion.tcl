@@ -19,6 +19,7 @@ set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAY
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) 0.25
 
 set report $::env(MATCHER_REPORTS)/congestion_gcells.rpt
+file delete -force $report
 global_route -allow_congestion -verbose -congestion_report_file $report
 
 # ----------------------------------------------------------------------------

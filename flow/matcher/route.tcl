@@ -28,6 +28,7 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
 }
 
 set gcell_report $reports/5_global_route_gcells.rpt
+file delete -force $gcell_report
 global_route -allow_congestion -verbose -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
   -congestion_report_file $gcell_report
 
@@ -80,6 +81,7 @@ if {[partition_insertion] > 0.0} {
   repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
 }
 detailed_placement
+file delete -force $gcell_report
 global_route -end_incremental -allow_congestion -congestion_report_file $gcell_report
 set overflow [spine_congestion $block $gcell_report $reports/5_global_route_spine_repaired.rpt]
 puts "global route after repair: $overflow tracks over capacity"

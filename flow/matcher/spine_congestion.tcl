@@ -29,8 +29,15 @@ proc spine_congestion {block report summary_file} {
     dict set tracks $name 0
   }
 
+  # The router writes its report only when some edge is over capacity
   set overflow 0
   set total    0
+  if {![file exists $report]} {
+    set output [open $summary_file w]
+    puts $output "no congestion report: no gcell edge over capacity"
+    close $output
+    return 0
+  }
   set input [open $report]
   while {[gets $input line] >= 0} {
     if {[regexp {congestion:(\d+)} $line -> overflow]} {
