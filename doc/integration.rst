@@ -18,7 +18,8 @@ to the distributor. The function, ports and registers are specified in
 *Subscription matcher: interface*, and the architecture, floorplan and
 budgets in *Subscription matcher: specification*.
 
-The block is not signed off. Section 12 lists what is still open.
+The figures in these notes are those of release 1.2, which is signed off
+at both levels. Section 12 gives its verdicts and what is still open.
 
 2 Outline and layers
 ====================
@@ -120,42 +121,47 @@ include SRAM power are estimates, because the SRAM models are abstract.
 =========================================  ======  ===============================  ====================
 Figure                                     Limit   Result                           Run
 =========================================  ======  ===============================  ====================
-Power of one partition, workload                   21.6 mW, of which 14.2 mW in     release, partition
-                                                   the SRAMs (estimate)
-Drop in a partition, workload              0.48%   0.27% (1.90 mV)                  release, partition
-Drop at the top's own cells, workload      1.92%   1.29% (9.01 mV)                           release, top
-Both levels added, shift, worst group      3%      2.31% (VSS, group 0)             ``make ir``, layouts
-                                                                                    of ``64ee8bf``
-Both levels added, workload x 1.25         3%      1.78%                            ``make ir``, layouts
-                                                                                    of ``64ee8bf``
+Power of one partition, workload                   21.6 mW, of which about 14.2     013, partition
+                                                   mW in the SRAMs (estimate,
+                                                   run 005)
+Power of the top, workload                         181.7 mW with its eight          013, top
+                                                   partitions (estimate)
+Drop in a partition, workload              0.48%   0.27% (1.90 mV)                  013, partition
+Drop at the top's own cells, workload      1.92%   1.29% (9.02 mV)                  013, top
+Both levels added, shift, worst group      3%      2.255% (VSS, group 0)            013, ``make ir``
+Both levels added, workload x 1.25         3%      1.785%                           013, ``make ir``
 =========================================  ======  ===============================  ====================
 
-The release runs are the whole sign-off runs of the release build
-(``build/signoff``). The top's workload run counts the top's own cells
-only. The figures with both levels added come from the project's drop check
-on the layouts of commit ``64ee8bf``; it was not run on the release
-layouts.
+The power rows and the drops of one level come from the whole sign-off
+runs of the release build, where the top's drop counts its own cells only.
+The rows with both levels added come from the project's drop check on the
+same layouts.
+
+5 Clock
+=======
 
 The requirement is an insertion delay of at most 595 ps from ``core_clk``
 to every flop and a skew of at most 100 ps, at SS. The Liberty view of the
-top includes the block's clock tree in its port timing. The measured
-figures are given in the table below (run ``make clock-check``, results in
-``build/checks/final/clock_check``, on the final layouts with their
-extracted wires).
+top includes the block's clock tree in its port timing. The figures at SS
+are given in the table below (``make clock-check`` in run 013, on the final
+layouts with their extracted wires and a 5% late derate).
 
-===========================================  ==================  ==================
-Figure                                       SS                  FF
-===========================================  ==================  ==================
-Insertion delay to every flop, flat, func    581.6 ps            404.8 ps
-Insertion delay, capture and shift, flat     570.8 to 585.1 ps   .
-Skew over every flop, flat                   44.9 to 59.5 ps     39.5 ps (func)
-``core_clk`` to the partition ``clk`` pins   386.0 to 390.0 ps   285.2 to 289.5 ps
-Partition ``clk`` pin to its flops           183 ps (flat)       .
-===========================================  ==================  ==================
+===========================================  ==========================================
+Figure                                       SS
+===========================================  ==========================================
+Insertion delay to every flop, flat          592.8 ps in func, 593.4 ps in capture,
+                                             565.4 to 593.6 ps in shift
+Skew over every flop, flat                   39.4 to 55.1 ps
+``core_clk`` to the partition ``clk`` pins   372.7 to 401.0 ps, the pins of one clock
+                                             within 16.9 ps
+Partition ``clk`` pin to its flops           195.1 ps (the partition's own check, at a
+                                             25 ps input slew)
+``fabric_clk`` to every fabric flop          548.9 ps, skew 4.4 ps
+===========================================  ==========================================
 
-On the release layouts the insertion delay meets the requirement's 595 ps
-with at least 10 ps to spare and misses the specification's 570 ps by up to
-15 ps; skew meets 80 ps in every mode.
+Insertion meets the requirement's 595 ps by 1.4 ps at the worst (shift
+group 0) and misses the specification's 570 ps by up to 23.6 ps. Skew
+meets the specification's 80 ps in every mode.
 
 6 Test clock controller
 =======================
@@ -345,10 +351,9 @@ around.
   second at 1.0 GHz.
 - The first match of an event in the latency case leaves exactly 24
   cycles after its last input beat, the limit itself, with no margin.
-- An event whose repeats across partitions exceed 32 partition beats (two
-  a cycle for 16 cycles) runs below the rated rate, as *Subscription
-  matcher: specification*, section 3.4 explains. It is still processed
-  correctly.
+- An event whose repeats across partitions exceed the limit in reported
+  IDs of *Subscription matcher: specification*, section 3.4 runs below the
+  rated rate. It is still processed correctly.
 - Duplicate removal is exact up to 32 distinct IDs per event in a
   partition and at the top. Beyond that every matching subscriber is still
   delivered at least once, an ID may repeat, and the event is counted in
@@ -360,20 +365,23 @@ around.
   typical-only timing views taken with a 10% derate at every corner, and
   estimated power.
 
-12 Open items
-=============
+12 Release status
+=================
 
-The items in the table below were open in the sign-off list at this
-hand-off. The sign-off runs named are whole runs of the sign-off command.
+Release 1.2 was built from RTL to GDS and signed off in one ``make
+signoff`` run (run 013). The whole sign-off run of each level ends in
+SIGNOFF PASS, the partition's with 28 checks and the top's with 29, and 26
+of the top's 30 mutants are caught against the bar of 85%. The release
+run ends in RELEASE OPEN, because the clock check's insertion items stay
+open in the sign-off pending list. They are given in the table below, with
+their figures in section 5.
 
 ======================================  =====================================================
-Item                                    Figure and cause
+Item                                    Cause
 ======================================  =====================================================
-Top mutants                             25 of 30 caught (83.3%) against 85%; the survivors
-                                        need bench tests
-Insertion delay, SS                     570.8 to 585.1 ps at every flop against the
-                                        specification's 570 ps; the requirement's 595 ps is
-                                        met
-Partition clock check                   Its own check still counts the constraints' port
-                                        driver (220.6 against 185 ps)
+Insertion at every flop                 Over the specification's 570 ps in every mode but
+                                        shift group 1. The requirement's 595 ps is met.
+Top clock segment                       Over the plan's 385 ps in func, capture and shift
+                                        groups 0 and 3
+Partition tree                          Over the plan's 185 ps from the partition's pin
 ======================================  =====================================================

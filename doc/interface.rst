@@ -180,11 +180,12 @@ A malformed event is dropped whole and counted in the MALFORMED register:
 A dropped event produces no output and takes no tag. The next beat after
 the dropped one starts a new event.
 
-The feed completes every event that it starts: the matcher has no time-out
-for an event whose beats stop, and table writes, which go only between
-events, wait while an event is partly received. After a core reset, the
-first beat accepted starts a new event, so the remaining beats of an event
-cut short by the reset form a malformed event and are dropped.
+The feed must complete every event that it starts, because the matcher has
+no time-out for an event whose beats stop and a table write waits while an
+event is partly sent to the partitions. The order of table writes and
+events is that of section 7.1. After a core reset, the first beat accepted
+starts a new event, so the remaining beats of an event cut short by the
+reset form a malformed event and are dropped.
 
 ``event_ready`` is low while the core domain is in reset, until every
 partition has returned its credits after reset, while a beat waits to be
@@ -205,26 +206,30 @@ The tag of an event is the number of well-formed events accepted before it
 since the core reset ended, modulo 256.
 
 ``match_valid`` stays high and ``match_data`` stays stable until
-``match_ready`` is high. A partial beat leaves as soon as no further ID of
-its event can join it in the next cycle.
+``match_ready`` is high. An event's first beat leaves with the IDs found so
+far. At LANES = 4 a later partial beat leaves as soon as no further ID of
+its event can join it in the next cycle, and at LANES = 8 only the event's
+last beat is partial.
 
 4.4 Rates and latency
 ---------------------
 
 The rated case is an event whose descent reads at most eight directory
-words and 32 leaf words spread evenly over the four banks (eight per bank),
-for which the partitions report at most 16 beats in all, with
-``match_ready`` held high. The matcher then accepts one event every
-64/LANES cycles (16 cycles at LANES = 4). Outside the rated case the event
-takes longer but is processed correctly; in particular, an event whose
-repeats across partitions make the reports exceed 16 beats runs below the
-rate.
+words and 32 leaf words spread evenly over the four banks (eight per bank)
+and which matches at most 32 subscribers, with ``match_ready`` held high.
+The matcher then accepts one event every 64/LANES cycles (16 cycles at
+LANES = 4). Repeats across partitions set the one limit within the rated
+case. The rate holds for events with up to 64 reported IDs at LANES = 4
+and 32 at LANES = 8, where a subscriber matched in n partitions counts n
+times, and more repeats can slow an event. Outside the rated case the event
+takes longer. Every event is processed correctly.
 
 The latency case is an event whose descent reads one directory word in
-each partition, finds at most one matching cluster, and reads its leaf
-words from distinct banks. The first match beat of such an event leaves at
-most 24 core cycles after the cycle in which its last beat was accepted,
-whichever attribute matches.
+each partition, finds one matching cluster in one partition, and reads its
+leaf words from distinct banks. The first match beat of such an event
+leaves at most 24 core cycles after the cycle in which its last beat was
+accepted, whichever attribute matches. With matching clusters in several
+partitions the first match may take longer.
 
 5 Beat formats
 ==============
@@ -308,11 +313,13 @@ reach before it writes that entry.
 
 The registers are reached over AHB-Lite on ``fabric_clk``. Only 32-bit
 transfers at word-aligned addresses are accepted, and any other size or
-alignment gets ERROR. Every transfer has one wait state. The response is
-OKAY unless this section says ERROR. The counters EVENTS, MALFORMED and
-OVERFLOW are copied into the fabric domain continuously, lag the core by up
-to 25 ns, and read 0 while the core domain is in reset. Reads of addresses not listed return 0.
-Writes to read-only or unlisted addresses are ignored.
+alignment gets ERROR. The response is OKAY unless this section says ERROR.
+A transfer answered with OKAY has one wait state. ERROR follows the wait
+state as the two-cycle AHB-Lite response, so ``hreadyout`` is low for two
+cycles, ``hresp`` is high from the second, and the transfer completes in
+the third. A write answered with ERROR changes no register but ERRORS.
+Reads of addresses not listed return 0, and so do bits that no table
+lists. Writes to read-only or unlisted addresses are ignored.
 
 =======  ==========  ====  ======================================================
 Address  Name        Type  Description
@@ -329,16 +336,24 @@ Address  Name        Type  Description
 0x38     ID          RO    0x4D540100 + LANES
 =======  ==========  ====  ======================================================
 
+EVENTS, MALFORMED and OVERFLOW are counted in the core domain and copied
+into the fabric domain continuously. EVENTS and MALFORMED count an event at
+most 32 ns after the beat that ends it is accepted, and OVERFLOW at most
+32 ns after the event's last match beat is first offered. A fabric reset
+holds the copies, and the 32 ns then count from the rise of
+``fabric_rst_n``. The copies read 0 while ``core_reset`` is set.
+
 The COMMAND register has the fields below.
 
-=========  ======  =================================================
+=========  ======  ============================================================
 Field      Bits    Meaning
-=========  ======  =================================================
-address    9:0     Table word address
+=========  ======  ============================================================
+address    9:0     Table word address. Bits above the table's size are ignored
+                   (index bits 3:0, directory bits 5:0).
 target     12:10   Target partition
 all        13      Write to every partition
 table_sel  15:14   0 attribute index, 1 directory, 2 leaf; 3 gives ERROR
-=========  ======  =================================================
+=========  ======  ============================================================
 
 The STATUS register has the fields below.
 
@@ -347,15 +362,24 @@ Field       Bit   Meaning
 ==========  ====  ================================================================
 busy        0     A command is pending
 core_reset  1     The core domain is in reset or not yet ready
-aborted     2     The last command was ended by a core reset; cleared by the next command
+aborted     2     The last command was ended by a core reset without being
+                  written. Cleared by the next command.
 recovering  3     The fabric domain waits after its own reset for the handshake to go idle
 ==========  ====  ================================================================
 
+``core_reset`` is set at most 8 ns after ``core_rst_n`` falls and clears at
+most 6 ns after ``event_ready`` first rises after the reset.
+
 A write to COMMAND copies the staging registers and the command into the
 core domain, which sends the table write onto the broadcast bus between
-two events. ``busy`` is set by the write and cleared once the table write
-has been sent on the broadcast bus and the command handshake has returned
-to idle, at most 25 ns after the send. A write to a staging register or to
+two events. ``busy`` is set by the write and clears once every partition
+that the command targets has written the word into its table. A target
+partition writes the word only after the events that it received before
+the write have finished with that table, so ``busy`` can stay set for as
+long as those events take. A command that ends in functional operation with ``aborted``
+clear is in the tables of every partition that it targets. A directory or
+leaf word then stays there through resets and test modes, and an index
+entry until the next core reset. A write to a staging register or to
 COMMAND is answered with ERROR, and is not carried out, while ``busy``,
 ``core_reset`` or ``recovering`` is set.
 
@@ -378,6 +402,13 @@ inside the matcher. Each must be held low for at least 20 ns with both
 clocks running (20 core cycles and 8 fabric cycles). Either reset may be
 asserted alone at any time.
 
+A domain's ports stop at the first rising edge of its clock after its reset
+pin falls, or at the second when the pin falls too close to the first for
+the reset to reach the domain's flops. A transfer at that edge may still
+complete, and an event beat taken there is lost. After it the domain's
+ports take nothing: ``event_ready`` and ``match_valid`` are low, and
+``hreadyout`` is high except in a held data phase.
+
 A core reset alone:
 
 * ends every event in flight: events not yet delivered whole are lost, and
@@ -387,8 +418,15 @@ A core reset alone:
   MALFORMED, OVERFLOW);
 * holds ``event_ready`` and ``match_valid`` low until the core domain is
   ready again;
-* ends a pending command: ``busy`` clears and ``aborted`` is set;
+* ends a pending command whose table write has not yet started onto the
+  broadcast bus, with ``busy`` clear and ``aborted`` set, and the write
+  reaches no partition;
+* keeps a command whose write has started pending, sends the write again
+  once the core domain is ready, and ends the command as usual;
 * sets ``core_reset`` in STATUS while it lasts.
+
+Software therefore polls ``busy`` after a core reset as for any command,
+and writes the command again only when it ends with ``aborted`` set.
 
 A fabric reset alone:
 
@@ -400,15 +438,22 @@ A fabric reset alone:
   command writes get ERROR while it is set;
 * records an address phase that is selected while the slave is still in
   reset, and carries it out when the reset ends, holding ``hreadyout`` low
-  in its data phase until then.
+  in its data phase until then;
+* holds a transfer whose data phase it cuts in the same way and carries it
+  out when the reset ends, and an ERROR that the transfer then gets counts
+  in ERRORS.
 
 Events and matches are not affected by a fabric reset.
+
+Both resets together end a pending command without setting ``aborted``, so
+software writes again every command whose end it has not seen.
 
 The AHB slave leaves the fabric reset at the second rising edge of
 ``fabric_clk`` after ``fabric_rst_n`` rises, or at the third when the pin
 rises within the synchronizer's setup window. An address phase sampled at
-the first of these edges therefore completes after two wait states (three
-in the second case), and later transfers have the usual timing.
+the first rising edge after the pin rises therefore completes after two
+wait states with OKAY and three with ERROR (one more in the second case),
+and later transfers have the usual timing.
 
 9 Test modes
 ============
@@ -465,9 +510,10 @@ capture  Each takes its functional next state once at    Neither read nor       
                                                                                   matches of an event are not defined.
 =======  ==============================================  =======================  ===============================================
 
-No SRAM word changes in either test mode. This includes a table write
-that is still on its way to the partitions when a test mode is entered,
-which never reaches the SRAM.
+No SRAM word changes in either test mode. A command that is still pending
+(``busy`` set) when a test mode is entered may therefore reach some
+partitions and not others, and software writes it again afterwards. A
+command that has ended with ``aborted`` clear is in the SRAMs already.
 
 9.2 Return to functional operation
 ----------------------------------

@@ -192,9 +192,9 @@ in OVERFLOW.
 --------------
 
 The rated case is an event whose descent reads at most eight directory words
-and 32 leaf words spread evenly over the four banks, and for which the
-partitions report at most 16 result beats in all, with ``match_ready`` high.
-The matcher then takes one event every 64/LANES cycles.
+and 32 leaf words spread evenly over the four banks and which matches at
+most 32 subscribers, with ``match_ready`` high. The matcher then takes one
+event every 64/LANES cycles, within the limit on repeats of section 3.4.
 
 The number of predicate lanes was set by a trial synthesis of the partition
 at LANES = 4, 6 and 8, which gave 27,035, 34,331 and 30,978 cells against
@@ -232,11 +232,17 @@ of the plan take twice the rated time and more with it. When fewer than four
 banks pop in a cycle, the pick starts after the last bank served, so that no
 bank is left to drain alone at the end of an event.
 
-A subscriber matched in two partitions is reported twice, and the rated case
-counts reported IDs. At most 32 IDs split over eight partitions give at most
-15 partition beats (one partition with 29 IDs sends 8 beats and the other
-seven send a last beat each), which is inside the 16 beats that the return
-path carries in 8 cycles.
+A subscriber matched in several partitions is reported by each of them.
+At LANES = 8 a partition sends only full beats but the last, so a
+partition with k IDs sends at most 1 + k/4 beats. Without repeats, at most
+32 IDs split over eight partitions give at most 15 partition beats (one
+partition with 29 IDs sends 8 beats and the other seven send a last beat
+each), which is inside the 16 beats that the return path carries in 8
+cycles. At LANES = 4 a partition also sends its event's first beat as soon
+as it has an ID, for the latency of section 3.3, and packs the rest, so a
+partition with k IDs sends at most 2 + k/4 beats. 32 IDs then give at most
+21 partition beats (one partition with 10 IDs, three with 6 and four with
+1), inside the 32 that the return path carries in 16 cycles.
 
 3.2 Event slots
 ---------------
@@ -301,8 +307,9 @@ Latency counts from the cycle in which the last input beat is accepted to the
 cycle in which ``match_valid`` rises with that event's first ID. The latency
 case is a descent that reads one directory word in each partition and finds
 one matching cluster whose words lie in distinct banks. In the released
-build a partial result beat leaves as soon as no further ID of its event can
-join it in the next cycle, in the partitions and at the top. Its budget is
+build the first result beat of an event leaves with the IDs found so far,
+in the partitions and at the top, so a cluster of three or four words, which
+is read over two cycles, does not wait for its second cycle. Its budget is
 shown in the table below. The derivative packs results by the stricter rule
 of section 3.5, which also gives its budget.
 
@@ -329,16 +336,19 @@ value reaches the partitions last.
 
 An event outside the rated case takes longer but is processed correctly.
 More directory words, more leaf words or an uneven spread over the banks cost
-cycles in proportion. When repeats across partitions push the reports past
-32 partition beats per event (two a cycle for 16 cycles), the event runs
-below the rate. Removing up
-to 224 repeats in 16 cycles (32 subscribers each reported by all eight
-partitions) would need 16 CAM lookups a cycle at the top, which is not
-provided. In the derivative the limit is 16 partition beats per event (two
-a cycle for 8 cycles), the rated case itself, and removing the same repeats
-in 8 cycles would need 32 lookups a cycle. The README
-lists this limit. Events with more than 32 distinct IDs are handled as
+cycles in proportion. Events with more than 32 distinct IDs are handled as
 section 2.6 states.
+
+Repeats across partitions set the one limit within the rated case. An
+event's reported IDs count a subscriber matched in n partitions n times.
+By the beat counts of section 3.1, R reported IDs take at most 16 + R/4
+partition beats at LANES = 4 and 8 + R/4 at LANES = 8, so the rate holds
+up to 64 and 32 reported IDs, which fill the 32 and 16 beats that the
+return path carries in one event period. More repeats can slow an event.
+Removing up to 224 repeats in 16 cycles (32 subscribers each reported by
+all eight partitions, 256 reported IDs) would need 16 CAM lookups a cycle
+at the top, which is not provided, and in the derivative the same repeats
+in 8 cycles would need 32. The README lists this limit.
 
 3.5 Return path and latency at eight lanes
 ------------------------------------------
