@@ -319,17 +319,20 @@ Stage                                                  Cycles
 Top input register                                     1
 Second half of the last beat                           1
 Broadcast pipeline to the partition port               2
-Partition port register to the first leaf read         7
+Partition port register to the first leaf read         8
 Leaf read                                              1
 Match stage to the result port register                4
 Merge chain (up to four nodes, column 0)               4
 Deduplication, packing and output register             3
-Total (requirement 24)                                 23
+Total (requirement 24)                                 24
 =====================================================  ======
 
 The merge chain row is the worst case, for a match in column 0. A matching
 attribute in the last beat is the worst case of the descent, because its
-value reaches the partitions last.
+value reaches the partitions last. The directed tests (``make directed``)
+measure 24 cycles in column 0 and 23, 22 and 21 in columns 1 to 3, with
+clusters of one to four words, in the released build. The stage figures
+were read from a trace of the three-word case in partition 0.
 
 3.4 Outside the rated case
 --------------------------
