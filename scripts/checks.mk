@@ -19,7 +19,9 @@ CHECK_SCOPES    = partition top flat
 
 # Clock budget of the specification, in ps at SS: every flop and SRAM of
 # both levels, the spread at the partition clock pins, the top's segment to
-# those pins and the partition's own tree
+# those pins and the partition's own tree. The requirement's insertion at
+# every flop is judged beside the budget in both builds.
+CLOCK_INSERTION_REQUIREMENT     = 595
 CLOCK_INSERTION_LIMIT           = 570
 CLOCK_SKEW_LIMIT                = 80
 CLOCK_PIN_SPREAD_LIMIT          = 30
@@ -106,6 +108,7 @@ CORNER_ENV = \
   FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(1))
 
 CLOCK_ENV = \
+  CLOCK_INSERTION_REQUIREMENT=$(CLOCK_INSERTION_REQUIREMENT) \
   CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
   CLOCK_PIN_SPREAD_LIMIT=$(CLOCK_PIN_SPREAD_LIMIT) \
@@ -235,9 +238,14 @@ $(CHECK_OUT)/bad/flat_timing.log: $(call FLAT_SPEF,SS) $(FLAT_SCRIPTS) scripts/f
 	  CHECK_EDIT=tests/cases/flat_timing_bad.tcl $(CHECK_TIMER) scripts/flat_timing.tcl)
 
 # scan_en held at 1 on the partitions' clock gates, which must leave
-# scan flops without a shift hold check
-flat-shift-bad: $(CHECK_OUT)/bad/flat_shift.log
+# scan flops without a shift hold check and the gates without a scan_en
+# path, then scan_en slowed by 5 ns, which must break its bound at the gates
+flat-shift-bad: $(CHECK_OUT)/bad/flat_shift.log $(CHECK_OUT)/bad/flat_scan_enable.log
 	@$(call EXPECT_FAIL,$<,flat_timing:shift:SS:scan_hold_timed)
+	@$(call EXPECT_FAIL,$<,flat_timing:shift:SS:scan_en_gates_timed)
+	@$(call EXPECT_FAIL,$(CHECK_OUT)/bad/flat_scan_enable.log,flat_timing:shift:SS:scan_en_gates)
+	@grep -q '^CHECK PASS flat_timing:shift:SS:scan_en_gates_timed ' $(CHECK_OUT)/bad/flat_scan_enable.log || \
+	  { echo "the slowed scan_en left gates untimed ($(CHECK_OUT)/bad/flat_scan_enable.log)"; exit 1; }
 
 $(CHECK_OUT)/bad/flat_shift.log: $(call FLAT_SPEF,SS) $(CHECK_OUT)/references/shift_SS.txt $(FLAT_SCRIPTS) \
                                  scripts/flat_timing.tcl tests/cases/flat_shift_untimed_bad.tcl checks-force
@@ -245,6 +253,13 @@ $(CHECK_OUT)/bad/flat_shift.log: $(call FLAT_SPEF,SS) $(CHECK_OUT)/references/sh
 	  PORT_REFERENCES=$(CHECK_OUT)/references/shift_SS.txt \
 	  CHECK_PROPAGATED=$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
 	  CHECK_EDIT=tests/cases/flat_shift_untimed_bad.tcl $(CHECK_TIMER) scripts/flat_timing.tcl)
+
+$(CHECK_OUT)/bad/flat_scan_enable.log: $(call FLAT_SPEF,SS) $(CHECK_OUT)/references/shift_SS.txt $(FLAT_SCRIPTS) \
+                                       scripts/flat_timing.tcl tests/cases/flat_scan_enable_bad.tcl checks-force
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) $(call FLAT_ENV,SS) SIGNOFF_MODE=shift \
+	  CHECK_REPORTS=$(@D)/scan_enable PORT_REFERENCES=$(CHECK_OUT)/references/shift_SS.txt \
+	  CHECK_PROPAGATED=$(CHECK_PROPAGATED) UNANNOTATED_LIMIT=$(UNANNOTATED_LIMIT) \
+	  CHECK_EDIT=tests/cases/flat_scan_enable_bad.tcl $(CHECK_TIMER) scripts/flat_timing.tcl)
 
 # One boundary net left out of the flat parasitics, which must leave
 # exactly one driver unannotated
@@ -286,17 +301,33 @@ $(CHECK_OUT)/clock_check/top_%.log: $(CHECK_INPUTS) scripts/clock_check.tcl chec
 	  CLOCK_SCOPE=top SIGNOFF_MODE=$(firstword $(subst _, ,$*)) CHECK_REPORTS=$(@D) \
 	  $(CHECK_TIMER) scripts/clock_check.tcl)
 
-# Delay cells before the clock pin of the partition's latest flop
-clock-check-bad: $(CHECK_OUT)/bad/clock_check.log
+# Delay cells before the clock pin of the latest flop, in the partition on
+# clk and in the flat design on core_clk, which must stay the latest
+CLOCK_BAD_FLAT_ITEM = clock_check:flat:func:SS:core_clk:insertion_$(CLOCK_INSERTION_REQUIREMENT)ps
+
+define DELAYED_IS_LATEST
+edited=$$(sed -n 's/^delayed clock pin: //p' $(1)); \
+latest=$$(awk '/ $(2) at [0-9]+ sinks/ { found = 1; next } found && /^  latest/ { print $$4; exit }' $(1)); \
+echo "delayed $$edited, latest $$latest"; \
+test -n "$$edited" && test "$$edited" = "$$latest"
+endef
+
+clock-check-bad: $(CHECK_OUT)/bad/clock_check.log $(CHECK_OUT)/bad/clock_check_flat.log
 	@$(call EXPECT_FAIL,$<,clock_check:partition:func:SS:clk:skew)
-	@edited=$$(sed -n 's/^delayed clock pin: //p' $<); \
-	  latest=$$(grep -m1 '^  latest' $< | awk '{print $$4}'); \
-	  echo "delayed $$edited, latest $$latest"; \
-	  test -n "$$edited" && test "$$edited" = "$$latest"
+	@$(call DELAYED_IS_LATEST,$<,clk)
+	@$(call EXPECT_FAIL,$(CHECK_OUT)/bad/clock_check_flat.log,$(CLOCK_BAD_FLAT_ITEM))
+	@$(call DELAYED_IS_LATEST,$(CHECK_OUT)/bad/clock_check_flat.log,core_clk)
 
 $(CHECK_OUT)/bad/clock_check.log: $(CHECK_INPUTS) scripts/clock_check.tcl tests/cases/clock_check_bad.tcl checks-force
 	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) $(CLOCK_ENV) CLOCK_SCOPE=partition SIGNOFF_MODE=func \
 	  CHECK_REPORTS=$(@D) CHECK_EDIT=tests/cases/clock_check_bad.tcl $(CHECK_TIMER) scripts/clock_check.tcl)
+
+$(CHECK_OUT)/bad/clock_check_flat.log: $(call FLAT_SPEF,SS) $(CHECK_OUT)/references/func_SS.txt $(FLAT_SCRIPTS) \
+                                       scripts/clock_check.tcl tests/cases/clock_check_bad.tcl checks-force
+	$(call CHECK_RUN,$(CHECK_ENV) $(call CORNER_ENV,SS) $(call FLAT_ENV,SS) $(CLOCK_ENV) \
+	  CLOCK_SCOPE=flat SIGNOFF_MODE=func CHECK_REPORTS=$(@D) \
+	  PORT_REFERENCES=$(CHECK_OUT)/references/func_SS.txt \
+	  CHECK_EDIT=tests/cases/clock_check_bad.tcl $(CHECK_TIMER) scripts/clock_check.tcl)
 
 # In shift, delay cells before partition 1's clock pin at the top, which
 # must spread group 2's two pins beyond the limit

@@ -82,9 +82,10 @@ switch $scope {
   flat {
     source scripts/flat_design.tcl
     set limits [dict create \
-      insertion [limit CLOCK_INSERTION_LIMIT] \
-      skew      [limit CLOCK_SKEW_LIMIT] \
-      spread    [limit CLOCK_PIN_SPREAD_LIMIT]]
+      insertion   [limit CLOCK_INSERTION_LIMIT] \
+      requirement [limit CLOCK_INSERTION_REQUIREMENT] \
+      skew        [limit CLOCK_SKEW_LIMIT] \
+      spread      [limit CLOCK_PIN_SPREAD_LIMIT]]
   }
   default {
     error "CLOCK_SCOPE is partition, top or flat, not $scope"
@@ -177,8 +178,16 @@ foreach clock [all_clocks] {
   set arrivals [lsort -real -index 0 $arrivals]
   set earliest [lindex $arrivals 0 0]
   set latest   [lindex $arrivals end 0]
-  set insertion_limit [dict get $limits insertion]
-  verdict [expr {$latest <= $insertion_limit}] $name:insertion [format %.1fps $latest] <=${insertion_limit}ps $judged
+  # Each insertion item carries its limit in its name, so that a pending
+  # row written for the budget cannot also cover a miss of the requirement
+  foreach kind {insertion requirement} {
+    if {![dict exists $limits $kind]} {
+      continue
+    }
+    set insertion_limit [dict get $limits $kind]
+    verdict [expr {$latest <= $insertion_limit}] $name:insertion_${insertion_limit}ps \
+      [format %.1fps $latest] <=${insertion_limit}ps $judged
+  }
   if {$scope eq "top"} {
     set spread_limit [dict get $limits spread]
     verdict [expr {$latest - $earliest <= $spread_limit}] $name:spread \

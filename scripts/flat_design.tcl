@@ -87,15 +87,7 @@ if {$propagated} {
 
 # In shift, test_clk_0 stops at the tap muxes of the partitions outside
 # group 0, as the constraints stop it at their clock pins.
-#
-# The flat design also joins the top's scan_en port, timed in the tester's
-# window of test_clk_0, to the clock gates of the partitions, which the
-# top's constraints never see: there the partitions are views, with
-# scan_en held at their pins. scan_en changes only while the test clocks
-# are stopped (interface, section 9), so its paths to the gates of groups 1
-# to 3, whose clocks rise 1.25 to 3.75 ns after test_clk_0, are false.
 if {$::env(SIGNOFF_MODE) eq "shift"} {
-  set_false_path -from [get_ports scan_en] -to [get_clocks {test_clk_1 test_clk_2 test_clk_3}]
   set index 0
   foreach group $::env(SHIFT_GROUPS) {
     if {$group != 0} {
@@ -108,4 +100,31 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
     }
     incr index
   }
+}
+
+# The flat design also joins the top's scan_en port to the clock gates of
+# the partitions, which the top's constraints never see, since there the
+# partitions are views with scan_en held at their pins.
+#
+# scan_en changes only while the test clocks are stopped, and the next edge
+# follows at least 5 ns later (interface, section 9), so its paths to the
+# gates of groups 1 to 3 are bounded by 5 ns from the port's arrival, where
+# the constraints place the change, less each gate's setup, which the timer
+# takes from the gate's Liberty at the corner. The clock's latency to the
+# gate only adds time and is left out.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  # The port's arrival counts from the clock's arrival at the reference
+  # register, which only a full update of the arrivals gives
+  sta::find_timing
+  set scan_enable [get_ports scan_en]
+  set scan_enable_pin [sta::get_port_pin $scan_enable]
+  set scan_enable_change [expr {min([get_property $scan_enable_pin arrival_max_rise], \
+                                    [get_property $scan_enable_pin arrival_max_fall])}]
+  if {![string is double -strict $scan_enable_change] || abs($scan_enable_change) > 1e6} {
+    verdict 0 scan_en_change "${scan_enable_change}ps" arrival_at_port
+    exit 1
+  }
+  set scan_enable_bound [expr {$scan_enable_change + 5000}]
+  set_max_delay $scan_enable_bound -ignore_clock_latency -from $scan_enable \
+    -to [get_clocks {test_clk_1 test_clk_2 test_clk_3}]
 }

@@ -97,6 +97,49 @@ if {$mode eq "shift"} {
   }
   verdict [expr {[llength $flops] > 0 && $timed == [llength $flops]}] scan_hold_timed \
     ${timed}_of_[llength $flops] all
+
+  # scan_en to the clock gates of groups 1 to 3, under the bound that the
+  # flat design sets from the port's arrival
+  set gates {}
+  foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set clocks [lmap clock [get_property $clock_pin clocks] { get_name $clock }]
+    if {[lsearch -regexp $clocks {^test_clk_[123]$}] >= 0} {
+      lappend gates [get_pins -of_objects $cell -filter "name == SE"]
+    }
+  }
+  set timed 0
+  foreach pin $gates {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      incr timed
+    }
+  }
+  verdict [expr {[llength $gates] > 0 && $timed == [llength $gates]}] scan_en_gates_timed \
+    ${timed}_of_[llength $gates] all
+
+  set file $reports/scan_en_gates_${mode}_$corner.rpt
+  set output [open $file w]
+  puts $output [format "bound %.1f ps from scan_en, whose arrival is %.1f ps" $scan_enable_bound $scan_enable_change]
+  puts $output [format "%9s  %s" slack endpoint]
+  set paths {}
+  if {[llength $gates]} {
+    set paths [find_timing_paths -from [get_ports scan_en] -to $gates -path_delay max \
+                 -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  }
+  foreach path $paths {
+    puts $output [format "%9.1f  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  close $output
+  if {![llength $paths]} {
+    verdict 0 scan_en_gates no_paths paths
+  } else {
+    set worst [get_property [lindex $paths 0] slack]
+    verdict [expr {$worst >= 0}] scan_en_gates [format %.1f $worst]ps >=0ps
+    puts "scan_en_gates: the ten worst paths to the clock gates of groups 1 to 3"
+    puts [exec cat $file]
+    report_checks -from [get_ports scan_en] -to $gates -path_delay max -fields {slew cap} >> $file
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -2,12 +2,14 @@
 # clock_check_bad.tcl : delay cells before one flop's clock pin
 # ============================================================================
 #
-# Sourced by the clock check of the partition after the constraints. Four
-# hold buffers go between the clock net and the latest sink, which must then
-# stay the latest and break the skew limit.
+# Sourced by the clock check of the partition or of the flat design after
+# the constraints. Four hold buffers go between the clock net and the latest
+# sink of clk or core_clk, which must then stay the latest and break the
+# skew limit in the partition and the requirement's insertion when flat.
 
+set clock [expr {$::scope eq "flat" ? "core_clk" : "clk"}]
 set latest {}
-foreach pin [all_registers -edge_triggered -clock_pins -rise_clock clk] {
+foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
