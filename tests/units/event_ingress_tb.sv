@@ -184,8 +184,12 @@ module event_ingress_tb;
   // ------------------------------------------------------------------------
   // Partition model
   // ------------------------------------------------------------------------
+  // Complete items free their slots in arrival order, as in the partition,
+  // while aborted slots and those returned after reset come back at any time
   int   slots_used [PARTITIONS];
   int   pending_free [PARTITIONS];
+  int   order_items [PARTITIONS][$];
+  logic [PARTITIONS-1:0] write_back;
   int   credits_returned = 0;
   logic freeze_credits;
   int   credit_percent = 50;
@@ -193,9 +197,14 @@ module event_ingress_tb;
   always @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
       credit[p] <= 1'b0;
-      if (rst_n && !freeze_credits && pending_free[p] != 0 && random_below(100) < credit_percent) begin
+      if (rst_n && !freeze_credits && (pending_free[p] != 0 || order_items[p].size() != 0) &&
+          random_below(100) < credit_percent) begin
         credit[p] <= 1'b1;
-        pending_free[p]--;
+        if (pending_free[p] != 0 && (order_items[p].size() == 0 || random_below(2) == 0)) begin
+          pending_free[p]--;
+        end else if (order_items[p].pop_front() == 1) begin
+          write_back[p] = 1'b1;
+        end
         slots_used[p]--;
         credits_returned++;
       end
@@ -218,16 +227,38 @@ module event_ingress_tb;
   int                    done_pulses = 0;
   int                    table_last_half;
   logic                  done_expected;
+  logic [PARTITIONS-1:0] write_targets;
+  int                    cycles_written;
 
   assign control = bcast_ctrl_t'(bcast_ctrl);
+
+  // ingress counts slots, not which ones, so it also waits for the aborted
+  // slots of its targets, which the model returns at random
+  function automatic bit anonymous_back();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (write_targets[p] && pending_free[p] != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n) begin
       accepted_pulses  += int'(event_accepted);
       malformed_pulses += int'(event_malformed);
       done_pulses      += int'(tw_done);
-      check(tw_done == done_expected, "tw_done one cycle after the last table half");
-      done_expected <= 1'b0;
+      check(!tw_done || done_expected, "tw_done only for a sent table write");
+      if (done_expected) begin
+        if (tw_done) begin
+          check((write_back & write_targets) == write_targets,
+                "tw_done only once every target has returned the write's slot");
+          done_expected <= 1'b0;
+        end else if ((write_back & write_targets) == write_targets && anonymous_back()) begin
+          cycles_written++;
+          check(cycles_written <= 8, "tw_done within eight cycles of the last slot it counts");
+        end else begin
+          cycles_written = 0;
+        end
+      end
       if (bcast_valid) begin
         case (control.kind)
           KIND_EVENT : begin
@@ -252,7 +283,7 @@ module event_ingress_tb;
               open_kind = 0;
               next_half = 0;
               for (int p = 0; p < PARTITIONS; p++) begin
-                pending_free[p]++;
+                order_items[p].push_back(0);
               end
             end
           end
@@ -288,9 +319,12 @@ module event_ingress_tb;
               open_kind = 0;
               next_half = 0;
               done_expected <= 1'b1;
+              cycles_written = 0;
               for (int p = 0; p < PARTITIONS; p++) begin
-                if (tw_all || tw_target == 3'(p)) begin
-                  pending_free[p]++;
+                write_targets[p] = tw_all || tw_target == 3'(p);
+                write_back[p]    = 1'b0;
+                if (write_targets[p]) begin
+                  order_items[p].push_back(1);
                 end
               end
             end
@@ -325,7 +359,7 @@ module event_ingress_tb;
       cycles++;
       pending = 0;
       for (int p = 0; p < PARTITIONS; p++) begin
-        pending += pending_free[p];
+        pending += pending_free[p] + order_items[p].size();
       end
     end while (pending != 0 && cycles < limit);
     repeat (4) @(posedge clk);

@@ -524,8 +524,10 @@ module match_partition_tb;
       queue_event(bits, 0);
     end
     drain(name);
-    per_event = real'(event_done[event_total - 1] - event_done[first + 16]) /
-                real'(event_total - 1 - first - 16);
+    // The ends of consecutive events can alternate by a cycle, so the
+    // window spans an even number of events
+    per_event = real'(event_done[event_total - 1] - event_done[first + 15]) /
+                real'(event_total - 1 - first - 15);
   endtask
 
   // ------------------------------------------------------------------------

@@ -105,6 +105,7 @@ module match_stage_tb;
   int                    event_first_cycle [int];
   int                    event_latency_expected [int];
   int                    event_beats_expected [int];
+  bit                    event_beats_bound [int];
   int                    planned_events = 0;
 
   int count_exact_32      = 0;
@@ -264,7 +265,8 @@ module match_stage_tb;
 
   // kind 0: random words, 1: exact distinct count, 2: rated, 3: no word,
   // 4: one cycle of matching words, 5: one, two and one matching words
-  task automatic plan_event(int kind, int distinct, bit end_alone, bit directed, int latency_expected, int beats_expected);
+  task automatic plan_event(int kind, int distinct, bit end_alone, bit directed, int latency_expected, int beats_expected,
+                            bit beats_bound = 1'b0);
     leaf_word_t words [$];
     int         pool [$];
     bit         used [ID_LIMIT];
@@ -279,6 +281,7 @@ module match_stage_tb;
     event_slot[e]             = e % SLOTS;
     event_latency_expected[e] = latency_expected;
     event_beats_expected[e]   = beats_expected;
+    event_beats_bound[e]      = beats_bound;
 
     for (int n = 0; n < distinct; n++) begin
       candidate = random_below(ID_LIMIT);
@@ -437,7 +440,11 @@ module match_stage_tb;
             $sformatf("event %0d first beat after %0d cycles, expected %0d", e, first_beat_cycle - event_first_cycle[e], event_latency_expected[e]));
     end
     if (event_beats_expected[e] >= 0) begin
-      check(output_beats == event_beats_expected[e], $sformatf("event %0d beats %0d, expected %0d", e, output_beats, event_beats_expected[e]));
+      if (event_beats_bound[e]) begin
+        check(output_beats <= event_beats_expected[e], $sformatf("event %0d beats %0d, at most %0d", e, output_beats, event_beats_expected[e]));
+      end else begin
+        check(output_beats == event_beats_expected[e], $sformatf("event %0d beats %0d, expected %0d", e, output_beats, event_beats_expected[e]));
+      end
     end
   endfunction
 
@@ -542,13 +549,19 @@ module match_stage_tb;
     if (LANES >= 8) plan_event(4, 1, 1'b1, 1'b1, LATENCY + 1, 1);
     else            plan_event(4, 1, 1'b1, 1'b1, LATENCY, 2);
     plan_bubbles(12, 1'b1);
-    plan_event(5, 4, 1'b0, 1'b1, LATENCY + 2, 1);
+    // one, two and one IDs over three cycles: four lanes send the first at
+    // once and the other three with the end, eight lanes all four with the end
+    if (LANES >= 8) plan_event(5, 4, 1'b0, 1'b1, LATENCY + 2, 1);
+    else            plan_event(5, 4, 1'b0, 1'b1, LATENCY, 2);
     plan_bubbles(12, 1'b1);
 
-    // rated rate: 32 words in 32 / WORDS cycles, up to 32 IDs
+    // rated rate: 32 words in 32 / WORDS cycles, up to 32 IDs; with four
+    // lanes the first beat leaves with the IDs it has, so 32 IDs take at most
+    // 1 + ceil(31 / 4) = 9 beats, and with eight exactly 8
     rated_first = planned_events;
     for (int n = 0; n < 16; n++) begin
-      plan_event(2, (n % 2 == 0) ? 32 : 1 + random_below(32), 1'b0, 1'b1, -1, (n % 2 == 0) ? 8 : -1);
+      plan_event(2, (n % 2 == 0) ? 32 : 1 + random_below(32), 1'b0, 1'b1, -1,
+                 (n % 2 == 1) ? -1 : (LANES >= 8) ? 8 : 9, LANES < 8);
     end
     rated_last = planned_events - 1;
     plan_bubbles(12, 1'b1);
