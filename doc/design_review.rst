@@ -18,7 +18,9 @@ added the cases R1 to R5.
 All fixes below are part of *Subscription matcher: specification* and
 *Subscription matcher: interface*. The eight-lane derivative of section 10
 of the plan was reviewed in a further round, whose findings D1 to D4
-(serious) and d1 to d5 (minor) are listed in section 3.
+(serious) and d1 to d5 (minor) are listed in section 3. Section 4 lists
+the faults W1 to W5 found in the RTL and the checks of release 1.2 and of
+the derivative at commit ``94ed7c8``.
 
 2 Findings
 ==========
@@ -291,5 +293,47 @@ All findings have a fix in the RTL, the bench, the layout settings or
 *Subscription matcher: specification*. D4 and d4 are judged on the
 derivative's routed layouts by run 018, and again on the layouts of run
 019, whose scan_en trees and routed test trunks closed the partition's
-190 ps share and the flat shift timing that run 018 left open. Runs 015
-and 016 show the clock savings only as trials.
+190 ps share and the flat shift timing that run 018 left open, and on
+the layouts of run 020 after the RTL fix of section 4. Runs 015 and 016
+show the clock savings only as trials.
+
+4 Table writes, four-lane packing and checks
+============================================
+
+The faults W1 to W5 were found in the RTL and the project's own checks at
+commit ``94ed7c8``. W1 to W3 are in the RTL, whose fix (commit
+``b2e3a6e``) is a new RTL freeze of both builds. Each is listed in the
+table below with its failing case, its severity, the fix, and the test or
+check that covers it. The directed tests fail on the RTL of ``94ed7c8``
+and pass on the fixed RTL in both builds (run 020).
+
+====  ========================================  ========  ======================================  ==========================
+ID    Failing case                              Severity  Fix                                     Covered by
+====  ========================================  ========  ======================================  ==========================
+W1    A core reset, or a shift session and its  serious   ``busy`` clears once every targeted     ``make directed``:
+      exit resets, just after a leaf write's              partition has returned one credit more  reset_idle (127 resets,
+      COMMAND or just after ``busy`` clears               than it owed when the write started. A  47 and 52 wrong on
+      lost the write in some or all                       core reset aborts a command only if     ``94ed7c8``), reset_busy
+      partitions, with ``aborted`` clear                  none of its write had left the core;    and shift_busy (every try
+      (both builds).                                      one that had is sent again.             mixed on ``94ed7c8``)
+
+W2    At LANES = 4 a cluster of three or four   serious   An event's first beat leaves with the   ``make directed``: latency
+      words, read over two cycles, held the               IDs it has, in the partition and at     with clusters of one to
+      first beat for the second cycle's IDs:              the top.                                four words in every
+      first match after 25 cycles.                                                                partition (24 at most)
+
+W3    At LANES = 4 a rated event of 32 IDs,     serious   Later beats wait until full or the      ``make directed``: rate
+      each partition's four IDs two cycles                event ends, as at LANES = 8, so the     with 32 distinct and 4
+      apart, sent five beats a partition: 20              last flag rides on an ID beat.          shared subscribers (16.0
+      cycles an event.                                                                            cycles an event)
+
+W4    The clock check judged insertion against  minor     Each insertion item names its limit,    ``make clock-check-bad``
+      the plan's budget alone, and that item's            and the requirement's 595 ps has an     (a delayed pin fails
+      pending row covered a miss of the                   item of its own that no pending row     insertion_595ps)
+      requirement's 595 ps.                               covers.
+
+W5    The flat check took scan_en to the        minor     A maximum delay of 5 ns from the        ``make flat-shift-bad``
+      clock gates of shift groups 1 to 3 as a             port's arrival, less each gate's        (5 ns added on the port's
+      false path, so the wire from the port to            setup, and a count of the gates         net fails the bound)
+      six partitions' gates was timed nowhere.            timed.
+====  ========================================  ========  ======================================  ==========================

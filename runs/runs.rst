@@ -47,6 +47,10 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 018  matcher (8L)     final     +29.2  0.0    +16.7     1          0      227,812.5   36,680  derivative, FAIL on lock
 019  partition (8L)   final     +20.1  0.0    +8.5      0          0      25,322.6    35,678  scan_en tree, FAIL on lock
 019  matcher (8L)     final     +28.9  0.0    +17.9     4          0      227,812.5   34,708  scan_en tree, FAIL on lock
+020  match_partition  final     +15.0  0.0    +10.2     0          0      23,219.8    28,929  RTL b2e3a6e, SIGNOFF PASS
+020  matcher          final     +9.8   0.0    +19.5     0          0      209,952.0   33,331  RTL b2e3a6e, SIGNOFF PASS
+020  partition (8L)   final     +20.1  0.0    +8.5      0          0      25,322.6    35,678  RTL b2e3a6e, SIGNOFF PASS
+020  matcher (8L)     final     +24.2  0.0    +19.3     7          0      227,812.5   34,437  RTL b2e3a6e, SIGNOFF PASS
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
 Rows marked (8L) are the eight-lane derivative's levels
@@ -60,7 +64,8 @@ overflow is that of the stage's own global route, against the capacity
 left after the share kept back (run 013's top: 18 single tracks on edges
 with free tracks, routed with no marker). Run 004
 (mutants, no layout) caught 19 of 30 mutants over all modules and 18 of
-20 in control logic. Run 007 declares the RTL freeze. Final-stage rows
+20 in control logic. Run 007 declares the RTL freeze, and run 020 a
+new one of both builds (commit ``b2e3a6e``), laid out again. Final-stage rows
 give sign-off's figures: setup at SS and hold at FF with extracted wires,
 and placed cells without fill.
 
