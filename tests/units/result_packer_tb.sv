@@ -23,7 +23,6 @@ module result_packer_tb;
   logic [INPUTS-1:0][SUB_ID_BITS-1:0] id;
   logic                               event_end;
   logic                               event_overflow;
-  logic                               more_ids;
   logic                               room;
   logic                               result_valid;
   logic                               result_ready;
@@ -40,7 +39,6 @@ module result_packer_tb;
     .id             (id),
     .event_end      (event_end),
     .event_overflow (event_overflow),
-    .more_ids       (more_ids),
     .room           (room),
     .result_valid   (result_valid),
     .result_ready   (result_ready),
@@ -216,7 +214,8 @@ module result_packer_tb;
     if (!beat.last && (beat.overflow || beat.slot_valid == '0)) begin
       event_format_ok = 1'b0;
     end
-    if (HOLD_PARTIAL && !beat.last && beat.slot_valid != '1) begin
+    // only the last beat may be partial, and with four lanes the first too
+    if (!beat.last && beat.slot_valid != '1 && (HOLD_PARTIAL || output_beats != 1)) begin
       event_format_ok = 1'b0;
     end
 
@@ -235,6 +234,11 @@ module result_packer_tb;
         ids = event_ids[e].size();
         check(output_beats == ((ids == 0) ? 1 : (ids + 3) / 4), $sformatf("event %0d beats %0d for %0d IDs", e, output_beats, ids));
         check(ids == 0 || beat.slot_valid != '0, $sformatf("event %0d ends on an ID beat", e));
+      end else begin
+        int ids;
+        ids = event_ids[e].size();
+        check(output_beats <= ((ids == 0) ? 1 : 1 + (((ids + 2) / 4 > 1) ? (ids + 2) / 4 : 1)),
+              $sformatf("event %0d beats %0d for %0d IDs", e, output_beats, ids));
       end
       if (event_latency_expected[e] >= 0) begin
         check(first_beat_cycle - event_first_content[e] == event_latency_expected[e],
@@ -292,8 +296,10 @@ module result_packer_tb;
     begin
       cycle_t cycle;
       event_ids[planned_events]              = {};
-      event_beats_expected[planned_events]   = 1;
-      event_latency_expected[planned_events] = 3;
+      // one, two and one IDs: eight lanes send them with the end, four
+      // lanes the first at once and the other three with the end
+      event_beats_expected[planned_events]   = HOLD_PARTIAL ? 1 : 2;
+      event_latency_expected[planned_events] = HOLD_PARTIAL ? 3 : 1;
       for (int n = 1; n <= 3; n++) begin
         cycle          = '0;
         cycle.directed = 1'b1;
@@ -347,7 +353,6 @@ module result_packer_tb;
     id             = '0;
     event_end      = 1'b0;
     event_overflow = 1'b0;
-    more_ids       = 1'b0;
     result_ready   = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -390,7 +395,6 @@ module result_packer_tb;
       id             = current.id;
       event_end      = current.last;
       event_overflow = current.last ? current.overflow : 1'(random_below(2));
-      more_ids       = (lead[0].valid != '0) || (!current.directed && random_below(8) == 0);
       if ((current.valid != '0 || current.last) && !input_started) begin
         event_first_content[input_event] = cycle_count;
         input_started = 1'b1;
