@@ -422,7 +422,8 @@ A core reset alone:
   broadcast bus, with ``busy`` clear and ``aborted`` set, and the write
   reaches no partition;
 * keeps a command whose write has started pending, sends the write again
-  once the core domain is ready, and ends the command as usual;
+  once the core domain is ready, before it takes any event, and ends the
+  command as usual;
 * sets ``core_reset`` in STATUS while it lasts.
 
 Software therefore polls ``busy`` after a core reset as for any command,
@@ -433,7 +434,9 @@ A fabric reset alone:
 * resets the AHB slave and ERRORS; the staging registers and the command
   fields are kept, so that a command already crossing is taken whole, and
   COMMAND reads 0 until it is written again;
-* lets a table write that the core domain has already taken complete;
+* lets a table write that the core domain has already taken complete, and
+  a write that has started is sent again after a later core reset as if the
+  command were still pending;
 * sets ``recovering`` until the command handshake is idle, and staging and
   command writes get ERROR while it is set;
 * records an address phase that is selected while the slave is still in
@@ -445,8 +448,23 @@ A fabric reset alone:
 
 Events and matches are not affected by a fabric reset.
 
-Both resets together end a pending command without setting ``aborted``, so
-software writes again every command whose end it has not seen.
+Resets one after the other, whose pins are never low at the same time, act
+in turn as each does alone, however soon the second follows the first. A
+table write that has started onto the broadcast bus before either of them
+therefore reaches every partition that it targets, and ``busy`` or
+``recovering`` stays set until it has. A command whose write had not
+started is written in every partition that it targets or in none. The
+fabric reset clears ``aborted`` and ends the handshake, so STATUS no longer
+tells which. Software therefore writes again, once ``busy``, ``core_reset``
+and ``recovering`` are clear, every command whose end it did not see before
+a fabric reset. The end is seen by a STATUS read with ``busy`` clear after
+the COMMAND write.
+
+Both resets together (both pins low at the same time, for any length) end
+a pending command without setting ``aborted``. A write that had started may
+then be left in some of its partitions only, so software writes again every
+command whose end it has not seen before it sends events that read the
+word.
 
 The AHB slave leaves the fabric reset at the second rising edge of
 ``fabric_clk`` after ``fabric_rst_n`` rises, or at the third when the pin

@@ -519,8 +519,12 @@ two-register pipeline per partition, whose last register stands at the
 column tap. The minimum reset length is 20 ns with both clocks running (20
 core cycles, 8 fabric cycles). That is long enough for the reset to pass
 the synchronizers and the partition pipeline and to clear all register
-stages and the command handshake in both domains. The effect of each
-reset alone is stated in *Subscription matcher: interface*, section 8.
+stages and the command handshake in both domains. A third synchronizer in
+the core domain takes the two pins combined, so that it is asserted only
+while both are low. It alone clears the core's record of a table write
+that has started, which either reset alone keeps so that the write is sent
+again. The effect of each reset alone is stated in *Subscription matcher:
+interface*, section 8.
 
 5 Floorplan
 ===========

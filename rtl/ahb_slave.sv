@@ -142,7 +142,7 @@ module ahb_slave
   logic status_core_reset;
   logic status_recovering;
 
-  assign handshake_active  = taken_synced | sent_synced;
+  assign handshake_active  = taken_synced | sent_synced | started_synced;
   assign status_busy       = command_request | (handshake_active & ~recovering);
   assign status_core_reset = ~running_synced;
   assign status_recovering = recovering & handshake_active;
@@ -251,9 +251,11 @@ module ahb_slave
   // --------------------------------------------------------------------------
   // The request ends when the core reports the word written in every target.
   // A core reset aborts it only if none of the write had left the core; one
-  // that had is sent again after the reset. The started flag is read a cycle
-  // after the reset is seen, because it rose at least a core cycle before
-  // the core stopped running and may pass its synchronizer a cycle later.
+  // that had is sent again after the reset, also when a fabric reset has
+  // dropped the request, and keeps the handshake active until then. The
+  // started flag is read a cycle after the reset is seen, because it rose at
+  // least a core cycle before the core stopped running and may pass its
+  // synchronizer a cycle later.
   logic core_reset_seen;
 
   always_ff @(posedge fabric_clock) begin

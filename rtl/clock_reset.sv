@@ -13,6 +13,7 @@ module clock_reset (
   output logic       fabric_clock,
   output logic       core_reset_n,
   output logic       fabric_reset_n,
+  output logic       both_reset_n,
   output logic [7:0] partition_rst_n
 );
 
@@ -48,6 +49,20 @@ module clock_reset (
     .reset_pin_n (fabric_rst_n),
     .test_mode   (test_mode),
     .reset_n     (fabric_reset_n)
+  );
+
+  // Both pins low together, in the core domain. The pins are combined before
+  // the synchronizer so that any overlap is caught, and none is seen when
+  // one pin falls after the other has risen.
+  logic both_pins_n;
+
+  assign both_pins_n = core_rst_n | fabric_rst_n;
+
+  reset_sync u_both_reset_sync (
+    .clock       (core_clock),
+    .reset_pin_n (both_pins_n),
+    .test_mode   (test_mode),
+    .reset_n     (both_reset_n)
   );
 
   // --------------------------------------------------------------------------

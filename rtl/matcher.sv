@@ -57,6 +57,7 @@ module matcher
   logic                  fabric_clock;
   logic                  core_reset_n;
   logic                  fabric_reset_n;
+  logic                  both_reset_n;
   logic [PARTITIONS-1:0] partition_rst_n;
 
   clock_reset u_clock_reset (
@@ -70,6 +71,7 @@ module matcher
     .fabric_clock    (fabric_clock),
     .core_reset_n    (core_reset_n),
     .fabric_reset_n  (fabric_reset_n),
+    .both_reset_n    (both_reset_n),
     .partition_rst_n (partition_rst_n)
   );
 
@@ -134,6 +136,7 @@ module matcher
   logic                     tw_started;
   logic                     tw_done;
   logic                     core_ready;
+  logic                     resend_pending;
   logic                     event_accepted;
   logic                     event_malformed;
   logic                     event_overflow;
@@ -141,6 +144,7 @@ module matcher
   table_loader u_table_loader (
     .core_clock         (core_clock),
     .core_reset_n       (core_reset_n),
+    .both_reset_n       (both_reset_n),
     .command_request    (command_request),
     .command_address    (command_address),
     .command_target     (command_target),
@@ -151,6 +155,7 @@ module matcher
     .command_sent       (command_sent),
     .command_started    (command_started),
     .core_running       (core_running),
+    .resend_pending     (resend_pending),
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
     .snapshot_events    (snapshot_events),
@@ -197,6 +202,7 @@ module matcher
     .tw_data         (tw_data),
     .tw_started      (tw_started),
     .tw_done         (tw_done),
+    .hold_events     (resend_pending),
     .bcast_valid     (bcast_valid),
     .bcast_ctrl      (bcast_ctrl),
     .bcast_data      (bcast_data),

@@ -5,6 +5,7 @@
 module table_loader (
   input  logic          core_clock,
   input  logic          core_reset_n,
+  input  logic          both_reset_n,
 
   input  logic          command_request,
   input  logic [9:0]    command_address,
@@ -16,6 +17,7 @@ module table_loader (
   output logic          command_sent,
   output logic          command_started,
   output logic          core_running,
+  output logic          resend_pending,
 
   input  logic          snapshot_request,
   output logic          snapshot_ack,
@@ -73,13 +75,16 @@ module table_loader (
   // Command handshake
   // --------------------------------------------------------------------------
   // taken marks the staging registers as in use until the core is idle
-  // again; sent tells the fabric side that every target has the word.
+  // again; sent tells the fabric side that every target has the word. A
+  // write that has started is taken again after a core reset whether or not
+  // the fabric side still requests it, since a fabric reset may have dropped
+  // the request while a target still held the write.
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
       command_taken <= 1'b0;
       command_sent  <= 1'b0;
     end else if (!command_taken) begin
-      if (request_synced & core_running) begin
+      if ((request_synced | command_started) & core_running) begin
         command_taken <= 1'b1;
       end
     end else if (!command_sent) begin
@@ -92,14 +97,27 @@ module table_loader (
     end
   end
 
-  // A write that has started to leave is sent again after a core reset, so
-  // the flag keeps its value through the reset. It clears once the core runs
-  // with no request, when the request synchronizer has settled again.
+  // The started flag keeps its value through a core reset and a fabric
+  // reset, each alone, and clears as the handshake ends. Only both reset
+  // pins low together clear it otherwise, which also sets it at power-up.
   always_ff @(posedge core_clock) begin
-    if (core_reset_n & core_running & ~request_synced) begin
+    if (!both_reset_n) begin
+      command_started <= 1'b0;
+    end else if (core_reset_n & command_sent & ~request_synced) begin
       command_started <= 1'b0;
     end else if (core_reset_n & tw_started) begin
       command_started <= 1'b1;
+    end
+  end
+
+  // Events wait after a core reset until a started write has gone out
+  // again, so that none of them sees it only in the partitions that wrote
+  // it before the reset.
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      resend_pending <= command_started;
+    end else if (tw_started | ~command_started) begin
+      resend_pending <= 1'b0;
     end
   end
 

@@ -129,6 +129,12 @@ to     = ["u_clock_reset.u_core_reset_sync.first_stage", "u_clock_reset.u_core_r
 reason = "asynchronous core reset, released through its synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+to     = ["u_clock_reset.u_both_reset_sync.first_stage", "u_clock_reset.u_both_reset_sync.second_stage"]
+reason = "both reset pins low together, combined before the core-domain synchronizer that releases it"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.stage_words", "u_ahb_slave.command_table", "u_ahb_slave.command_address"]
 reason = "staging and command fields held still from command_request until command_taken returns; the core reads them only behind the synchronized request"
