@@ -217,10 +217,9 @@ both clocks running, and may then be released in either order. The SRAM
 contents are undefined at power-up and are kept through resets, so
 software must write every directory and leaf word that an index entry can
 reach before it writes that entry. After a core reset ``event_ready``
-stays low until every partition has returned its credits and a table
-write that had started before the reset has been sent again, and the
-match stream may end inside an event, so the distributor must drop a
-partial event at that point.
+stays low until every partition has returned its credits, and the match
+stream may end inside an event, so the distributor must drop a partial
+event at that point.
 
 The two resets may follow each other in either order and at any spacing.
 A table write that had started reaches every partition that it targets,

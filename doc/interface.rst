@@ -422,8 +422,7 @@ A core reset alone:
   broadcast bus, with ``busy`` clear and ``aborted`` set, and the write
   reaches no partition;
 * keeps a command whose write has started pending, sends the write again
-  once the core domain is ready, before it takes any event, and ends the
-  command as usual;
+  once the core domain is ready, and ends the command as usual;
 * sets ``core_reset`` in STATUS while it lasts.
 
 Software therefore polls ``busy`` after a core reset as for any command,

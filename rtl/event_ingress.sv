@@ -23,7 +23,6 @@ module event_ingress
   input  logic [DIR_WORD_BITS-1:0]   tw_data,
   output logic                       tw_started,
   output logic                       tw_done,
-  input  logic                       hold_events,
 
   // broadcast bus and returned credits
   output logic                       bcast_valid,
@@ -264,7 +263,7 @@ module event_ingress
     if (!rst_n) begin
       event_ready <= 1'b0;
     end else begin
-      event_ready <= core_ready & ~hold_events & ~accept & (~beat_valid | consume | (send_half & ~beat_upper));
+      event_ready <= core_ready & ~accept & (~beat_valid | consume | (send_half & ~beat_upper));
     end
   end
 

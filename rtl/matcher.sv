@@ -136,7 +136,6 @@ module matcher
   logic                     tw_started;
   logic                     tw_done;
   logic                     core_ready;
-  logic                     resend_pending;
   logic                     event_accepted;
   logic                     event_malformed;
   logic                     event_overflow;
@@ -155,7 +154,6 @@ module matcher
     .command_sent       (command_sent),
     .command_started    (command_started),
     .core_running       (core_running),
-    .resend_pending     (resend_pending),
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
     .snapshot_events    (snapshot_events),
@@ -202,7 +200,6 @@ module matcher
     .tw_data         (tw_data),
     .tw_started      (tw_started),
     .tw_done         (tw_done),
-    .hold_events     (resend_pending),
     .bcast_valid     (bcast_valid),
     .bcast_ctrl      (bcast_ctrl),
     .bcast_data      (bcast_data),

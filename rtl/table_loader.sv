@@ -17,7 +17,6 @@ module table_loader (
   output logic          command_sent,
   output logic          command_started,
   output logic          core_running,
-  output logic          resend_pending,
 
   input  logic          snapshot_request,
   output logic          snapshot_ack,
@@ -107,17 +106,6 @@ module table_loader (
       command_started <= 1'b0;
     end else if (core_reset_n & tw_started) begin
       command_started <= 1'b1;
-    end
-  end
-
-  // Events wait after a core reset until a started write has gone out
-  // again, so that none of them sees it only in the partitions that wrote
-  // it before the reset.
-  always_ff @(posedge core_clock) begin
-    if (!core_reset_n) begin
-      resend_pending <= command_started;
-    end else if (tw_started | ~command_started) begin
-      resend_pending <= 1'b0;
     end
   end
 
