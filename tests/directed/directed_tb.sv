@@ -11,14 +11,16 @@ module directed_tb;
   // ==========================================================================
   localparam real WATCHDOG_NS = 400000.0;
 
-  localparam string TESTS[5] = '{"reset_idle", "reset_busy", "shift_busy", "latency", "rate"};
+  localparam string TESTS[8] = '{"reset_idle", "reset_busy", "shift_busy", "reset_core_fabric",
+                                  "reset_fabric_core", "reset_not_started", "latency", "rate"};
 
   int  window_tries = 120;
   int  lanes        = 4;
   int  bench_errors = 0;
   int  checks_run   = 0;
   int  seed         = 7;
-  string selected   = "reset_idle+reset_busy+shift_busy+latency+rate";
+  string selected   = {"reset_idle+reset_busy+shift_busy+reset_core_fabric+reset_fabric_core",
+                       "+reset_not_started+latency+rate"};
 
   function automatic void bench_fail(string text);
     bench_errors++;
@@ -696,6 +698,272 @@ module directed_tb;
   endtask
 
   // ==========================================================================
+  // Core and fabric resets in turn against a table write
+  // ==========================================================================
+  localparam int    STRAY_ID      = 1001;
+  localparam real   TURN_LEAD_NS  = 15.0;
+  localparam real   TURN_RESET_NS = 20.0;
+  localparam string TURN_KINDS[9] = '{"old", "mix", "none", "other", "fault", "aborted",
+                                      "stray_id", "early_event", "second_write"};
+
+  int    turn_good;
+  int    turn_bad;
+  int    turn_kinds[string];
+  string turn_map;
+  int    stage_errors;
+  int    stage_okays;
+  int    seen_busy;
+  int    seen_recovering;
+  int    final_aborted;
+  int    early_events;
+  int    first_new;
+  int    first_old;
+
+  function automatic void reset_turns();
+    turn_good       = 0;
+    turn_bad        = 0;
+    turn_map        = "";
+    stage_errors    = 0;
+    stage_okays     = 0;
+    seen_busy       = 0;
+    seen_recovering = 0;
+    final_aborted   = 0;
+    early_events    = 0;
+    first_new       = 0;
+    first_old       = 0;
+    turn_kinds.delete();
+    foreach (TURN_KINDS[i]) turn_kinds[TURN_KINDS[i]] = 0;
+  endfunction
+
+  function automatic string turn_text();
+    string text;
+    text = $sformatf("good %0d wrong %0d", turn_good, turn_bad);
+    foreach (TURN_KINDS[i]) text = {text, $sformatf(" %s %0d", TURN_KINDS[i], turn_kinds[TURN_KINDS[i]])};
+    text = {text, $sformatf(" stage_error %0d stage_okay %0d seen_busy %0d seen_recovering %0d",
+                            stage_errors, stage_okays, seen_busy, seen_recovering)};
+    text = {text, $sformatf(" final_aborted %0d early_events %0d", final_aborted, early_events)};
+    return text;
+  endfunction
+
+  // four slots a partition, six in the eight-lane build
+  function automatic int partition_slots();
+    return (lanes == 8) ? 6 : 4;
+  endfunction
+
+  task automatic pulse_fabric_reset(real length_ns);
+    fabric_rst_n = 0;
+    #(length_ns);
+    fabric_rst_n = 1;
+  endtask
+
+  function automatic string id_kind(int ids[$]);
+    int old_seen[$];
+    int new_seen[$];
+    int stray_seen[$];
+    old_seen   = ids.find(x) with (x == OLD_ID);
+    new_seen   = ids.find(x) with (x == NEW_ID);
+    stray_seen = ids.find(x) with (x == STRAY_ID);
+    if (stray_seen.size() > 0) return "stray_id";
+    if (ids.size() == 0) return "none";
+    if (old_seen.size() + new_seen.size() != ids.size()) return "other";
+    if (old_seen.size() > 0 && new_seen.size() > 0) return "mix";
+    if (ids.size() > 1) return "other";
+    if (old_seen.size() > 0) return "old";
+    return "new";
+  endfunction
+
+  // One event on the probe attribute, whose index entry is written again
+  // first because a core reset clears it.
+  task automatic probe_once(string what, int tag, output string kind, output string found);
+    bit complete;
+    clear_results();
+    load_index(0, 1, PROBE_ATTRIBUTE, SHARED_WORD, 1);
+    push_event(random_event());
+    wait_results(1, 2000, what, complete);
+    if (!complete) begin
+      kind  = "none";
+      found = "no result";
+      return;
+    end
+    found = id_text(results[0].ids);
+    if (results.size() != 1 || results[0].tag != tag || results[0].faults != 0) begin
+      kind  = "fault";
+      found = $sformatf("%s, %0d results, tag %0d, %0d beat faults",
+                        found, results.size(), results[0].tag, results[0].faults);
+    end else begin
+      kind = id_kind(results[0].ids);
+    end
+  endtask
+
+  // as wait_ready, keeping every STATUS bit read on the way
+  task automatic settle_status(string what, output bit [31:0] status, output bit [31:0] seen);
+    int polls;
+    polls = 0;
+    seen  = '0;
+    do begin
+      read_register(REG_STATUS, status);
+      seen |= status;
+      polls++;
+      if (polls > 4000) begin
+        bench_fail($sformatf("%s: STATUS stays 0x%0h after %0d reads", what, status, polls));
+        finish_run();
+      end
+    end while ((status & (STATUS_BUSY | STATUS_CORE_RESET | STATUS_RECOVERING)) != 0);
+  endtask
+
+  // The first transfer after the resets writes STAGE0 with another ID. It
+  // must get ERROR while the leaf write can still be sent again, or the
+  // word sent would carry STRAY_ID.
+  task automatic stray_stage_write(output bit refused);
+    table_word_t stray;
+    bit [31:0]   ignored;
+    stray = leaf_word(STRAY_ID);
+    ahb_transfer(1, REG_STAGE, stray[31:0], ignored, refused);
+  endtask
+
+  // Long events delivered whole before the core reset were accepted before
+  // the COMMAND write, so they must show the old word alone.
+  function automatic bit early_events_wrong();
+    int only_old[$];
+    only_old = '{OLD_ID};
+    foreach (results[i]) begin
+      early_events++;
+      if (results[i].faults != 0 || !same_ids(results[i].ids, only_old)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Partition 0 is held by long events, the leaf write of NEW_ID follows
+  // 30 ns later, and then the two reset pulses come in the given order, the
+  // second pin falling gap ns after the first one rises.
+  task automatic turn_try(string name, bit core_first, int events, real gap, bit rewrite);
+    bit [31:0] status;
+    bit [31:0] seen;
+    bit        refused;
+    bit        early_wrong;
+    realtime   moment;
+    string     kind;
+    string     found;
+    string     kind_again;
+    string     found_again;
+    string     wrong;
+    string     response;
+
+    load_shared_leaf(OLD_ID);
+    load_index(0, 0, 0, 0, 4);
+    load_index(0, 1, PROBE_ATTRIBUTE, SHARED_WORD, 1);
+    clear_results();
+    repeat (events) push_event(random_event());
+    wait_accepted(events, 2000, {name, " long events"});
+    #(30.0);
+
+    stage_word(TABLE_LEAF, leaf_word(NEW_ID));
+    write_register(REG_COMMAND, command_word(TABLE_LEAF, 0, 1, SHARED_LEAF));
+
+    // reset pins, never low together
+    wait_until(data_phase_end + TURN_LEAD_NS);
+    if (core_first) begin
+      early_wrong = early_events_wrong();
+      pulse_core_reset(TURN_RESET_NS);
+    end else begin
+      pulse_fabric_reset(TURN_RESET_NS);
+    end
+    moment = $realtime;
+    wait_until(moment + gap);
+    if (core_first) begin
+      pulse_fabric_reset(TURN_RESET_NS);
+    end else begin
+      early_wrong = early_events_wrong();
+      pulse_core_reset(TURN_RESET_NS);
+    end
+
+    // recovery and probe
+    stray_stage_write(refused);
+    settle_status({name, " after resets"}, status, seen);
+    if (refused) stage_errors++;
+    else         stage_okays++;
+    if (seen & STATUS_BUSY)       seen_busy++;
+    if (seen & STATUS_RECOVERING) seen_recovering++;
+    if (status & STATUS_ABORTED)  final_aborted++;
+    probe_once({name, " probe"}, 0, kind, found);
+
+    wrong = "";
+    if (rewrite) begin
+      if (kind == "new") first_new++;
+      if (kind == "old") first_old++;
+      if (kind != "new" && kind != "old") wrong = kind;
+    end else begin
+      if (kind != "new") wrong = kind;
+      else if (status & STATUS_ABORTED) wrong = "aborted";
+    end
+    if (wrong == "" && early_wrong) wrong = "early_event";
+
+    // software writes again a command whose end it did not see
+    found_again = "";
+    if (rewrite) begin
+      stage_word(TABLE_LEAF, leaf_word(NEW_ID));
+      write_register(REG_COMMAND, command_word(TABLE_LEAF, 0, 1, SHARED_LEAF));
+      poll_status(STATUS_BUSY, {name, " second write"}, status);
+      probe_once({name, " probe after second write"}, 1, kind_again, found_again);
+      if (wrong == "" && (kind_again != "new" || (status & STATUS_ABORTED) != 0)) wrong = "second_write";
+      found_again = {", after second write IDs ", found_again};
+    end
+
+    if (wrong == "") begin
+      turn_good++;
+      turn_map = {turn_map, (kind == "old") ? "o" : "n"};
+    end else begin
+      turn_bad++;
+      turn_kinds[wrong]++;
+      turn_map = {turn_map, "x"};
+      wrong    = {", wrong: ", wrong};
+    end
+    response = refused ? "ERROR" : "OKAY";
+    $display("%s gap %0.2f ns: IDs %s%s, STATUS seen 0x%0h final 0x%0h, stage write %s%s",
+             name, gap, found, found_again, seen, status, response, wrong);
+  endtask
+
+  task automatic test_turns(string name, bit core_first, int events, bit rewrite, real gaps[$]);
+    string figures;
+    fresh_core({name, " start"});
+    load_busy_tables();
+    reset_turns();
+    foreach (gaps[i]) turn_try(name, core_first, events, gaps[i], rewrite);
+
+    figures = $sformatf("tries %0d %s", gaps.size(), turn_text());
+    if (rewrite) figures = {figures, $sformatf(" first_new %0d first_old %0d", first_new, first_old)};
+    figures = {figures, $sformatf(" (gap %0.1f-%0.1f ns, %0d events)", gaps[0], gaps[gaps.size() - 1], events)};
+    $display("%s outcomes by gap (n new word, o old word, x wrong): %s", name, turn_map);
+    verdict(turn_bad == 0 && turn_good == gaps.size() && gaps.size() > 0, name, figures);
+  endtask
+
+  task automatic test_reset_core_fabric();
+    real gaps[$];
+    for (int k = 0; k <= 64; k++) gaps.push_back(0.25 * k);
+    gaps = {gaps, 20.0, 30.0, 50.0, 100.0, 200.0};
+    test_turns("reset_core_fabric", 1, 2, 0, gaps);
+  endtask
+
+  // Partition 0 holds the write for about 950 ns at four lanes and 450 ns
+  // at eight, so the last gaps fall after it is written.
+  task automatic test_reset_fabric_core();
+    real gaps[$];
+    gaps = {0.0, 0.5, 1.0, 2.5, 5.0};
+    for (int k = 1; k <= 40; k++) gaps.push_back(10.0 * k);
+    for (int k = 9; k <= 22; k++) gaps.push_back(50.0 * k);
+    test_turns("reset_fabric_core", 0, 2, 0, gaps);
+  endtask
+
+  // Every slot of partition 0 is taken, so the write has not started when
+  // the core reset comes.
+  task automatic test_reset_not_started();
+    real gaps[$];
+    for (int k = 0; k <= 12; k++) gaps.push_back(1.0 * k);
+    gaps = {gaps, 20.0, 50.0, 100.0};
+    test_turns("reset_not_started", 1, partition_slots(), 1, gaps);
+  endtask
+
+  // ==========================================================================
   // Latency
   // ==========================================================================
   localparam int LATENCY_LEAF  = 800;
@@ -872,11 +1140,14 @@ module directed_tb;
       if (!wanted_test(TESTS[i])) continue;
       $display("test %s at %0.0f ns", TESTS[i], $realtime);
       case (TESTS[i])
-        "reset_idle": test_reset_idle();
-        "reset_busy": test_busy("reset_busy", 0, 0.5);
-        "shift_busy": test_busy("shift_busy", 1, 1.5);
-        "latency":    test_latency();
-        default:      test_rate();
+        "reset_idle":        test_reset_idle();
+        "reset_busy":        test_busy("reset_busy", 0, 0.5);
+        "shift_busy":        test_busy("shift_busy", 1, 1.5);
+        "reset_core_fabric": test_reset_core_fabric();
+        "reset_fabric_core": test_reset_fabric_core();
+        "reset_not_started": test_reset_not_started();
+        "latency":           test_latency();
+        default:             test_rate();
       endcase
     end
     finish_run();
