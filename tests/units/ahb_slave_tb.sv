@@ -50,6 +50,7 @@ module ahb_slave_tb;
   logic          fabric_clock;
   logic          core_reset_n;
   logic          fabric_reset_n;
+  logic          both_reset_n;
   logic [7:0]    partition_rst_n;
 
   logic          hsel;
@@ -71,6 +72,7 @@ module ahb_slave_tb;
   logic [255:0]  stage_data;
   logic          command_taken;
   logic          command_sent;
+  logic          command_started;
   logic          core_running;
   logic          snapshot_request;
   logic          snapshot_ack;
@@ -84,6 +86,7 @@ module ahb_slave_tb;
   logic [2:0]    tw_target;
   logic [9:0]    tw_address;
   logic [255:0]  tw_data;
+  logic          tw_started;
   logic          tw_done;
   logic          core_ready;
   logic          event_accepted;
@@ -101,6 +104,7 @@ module ahb_slave_tb;
     .fabric_clock    (fabric_clock),
     .core_reset_n    (core_reset_n),
     .fabric_reset_n  (fabric_reset_n),
+    .both_reset_n    (both_reset_n),
     .partition_rst_n (partition_rst_n)
   );
 
@@ -128,6 +132,7 @@ module ahb_slave_tb;
     .stage_data         (stage_data),
     .command_taken      (command_taken),
     .command_sent       (command_sent),
+    .command_started    (command_started),
     .core_running       (core_running),
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
@@ -136,18 +141,45 @@ module ahb_slave_tb;
     .snapshot_overflow  (snapshot_overflow)
   );
 
+  // ------------------------------------------------------------------------
+  // Core side of the handshake
+  // ------------------------------------------------------------------------
+  // The loader drives the slave's handshake inputs except while the stand-in
+  // below has them. The stand-in holds states that the loader shows for a
+  // cycle at most, such as started with taken and sent low, and the loader
+  // sees no request meanwhile.
+  logic loader_request;
+  logic loader_taken;
+  logic loader_sent;
+  logic loader_started;
+  logic loader_running;
+
+  bit   core_model_on = 1'b0;
+  logic model_taken   = 1'b0;
+  logic model_sent    = 1'b0;
+  logic model_started = 1'b0;
+  logic model_running = 1'b1;
+
+  assign loader_request  = command_request & ~core_model_on;
+  assign command_taken   = core_model_on ? model_taken   : loader_taken;
+  assign command_sent    = core_model_on ? model_sent    : loader_sent;
+  assign command_started = core_model_on ? model_started : loader_started;
+  assign core_running    = core_model_on ? model_running : loader_running;
+
   table_loader u_table_loader (
     .core_clock         (core_clock),
     .core_reset_n       (core_reset_n),
-    .command_request    (command_request),
+    .both_reset_n       (both_reset_n),
+    .command_request    (loader_request),
     .command_address    (command_address),
     .command_target     (command_target),
     .command_all        (command_all),
     .command_table      (command_table),
     .stage_data         (stage_data),
-    .command_taken      (command_taken),
-    .command_sent       (command_sent),
-    .core_running       (core_running),
+    .command_taken      (loader_taken),
+    .command_sent       (loader_sent),
+    .command_started    (loader_started),
+    .core_running       (loader_running),
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
     .snapshot_events    (snapshot_events),
@@ -159,6 +191,7 @@ module ahb_slave_tb;
     .tw_target          (tw_target),
     .tw_address         (tw_address),
     .tw_data            (tw_data),
+    .tw_started         (tw_started),
     .tw_done            (tw_done),
     .core_ready         (core_ready),
     .event_accepted     (event_accepted),
@@ -381,7 +414,13 @@ module ahb_slave_tb;
   table_write_t sent_writes[$];
   table_write_t held_write;
   bit           write_open      = 1'b0;
+  bit           write_started   = 1'b0;
+  int           starts_seen     = 0;
+  bit           reset_noted     = 1'b0;
+  int           starts_at_reset = 0;
+  int           sent_at_reset   = 0;
   bit           ingress_stall   = 1'b0;
+  bit           done_stall      = 1'b0;
   int           ingress_delay   = 0;
   int           ingress_wait    = 0;
   int           abandoned       = 0;
@@ -391,6 +430,7 @@ module ahb_slave_tb;
   int           ready_count     = 0;
 
   initial begin
+    tw_started      = 1'b0;
     tw_done         = 1'b0;
     core_ready      = 1'b0;
   end
@@ -406,18 +446,30 @@ module ahb_slave_tb;
     end
   end
 
+  // A write starts with a one-cycle tw_started, unless stalled, and is done
+  // ingress_delay cycles later. It counts as started once the loader has
+  // taken the pulse out of reset. The counts are noted at the first edge of
+  // each core reset rather than when the pin falls, because the pin may
+  // fall at an edge where this block still sends.
   always @(posedge core_clock) begin
-    tw_done <= 1'b0;
+    tw_done    <= 1'b0;
+    tw_started <= 1'b0;
     if (done_last && tw_valid) begin
       stability_fault++;
       $display("FAIL at %0t ps: tw_valid still high after tw_done", $time);
     end
     done_last = tw_done;
+    if (!core_reset_n && !reset_noted) begin
+      starts_at_reset = starts_seen;
+      sent_at_reset   = sent_writes.size();
+    end
+    reset_noted = !core_reset_n;
     if (!core_reset_n) begin
       if (write_open) begin
         abandoned++;
       end
-      write_open = 1'b0;
+      write_open    = 1'b0;
+      write_started = 1'b0;
     end else if (tw_valid && !tw_done) begin
       if (!write_open) begin
         write_open           = 1'b1;
@@ -431,17 +483,27 @@ module ahb_slave_tb;
         stability_fault++;
         $display("FAIL at %0t ps: table write changed while tw_valid was high", $time);
       end
-      if (ingress_wait > 0) begin
+      if (tw_started) begin
+        write_started = 1'b1;
+        starts_seen++;
+      end
+      if (!write_started) begin
+        if (!ingress_stall && !tw_started) begin
+          tw_started <= 1'b1;
+        end
+      end else if (ingress_wait > 0) begin
         ingress_wait--;
-      end else if (!ingress_stall) begin
+      end else if (!ingress_stall && !done_stall) begin
         tw_done <= 1'b1;
         sent_writes.push_back(held_write);
         write_open     = 1'b0;
+        write_started  = 1'b0;
         last_done_time = $time;
       end
     end else if (write_open && !tw_valid) begin
       abandoned++;
-      write_open = 1'b0;
+      write_open    = 1'b0;
+      write_started = 1'b0;
     end
   end
 
@@ -702,6 +764,11 @@ module ahb_slave_tb;
     logic [31:0] command;
     logic [31:0] status;
     int          sent_before;
+    int          starts_before;
+    int          started;
+    int          sent;
+    int          resets_in_write = 0;
+    int          resets_after_done = 0;
     int          id;
 
     for (int offset = 0; offset < 60; offset++) begin
@@ -709,7 +776,8 @@ module ahb_slave_tb;
       ingress_stall = stalled;
       ingress_delay = stalled ? 0 : int'(random_below(8));
       load_stage("core reset staging");
-      sent_before = sent_writes.size();
+      sent_before   = sent_writes.size();
+      starts_before = starts_seen;
       command = random_command();
       id = submit(1'b0, 1'b1, ADDRESS_COMMAND, 3'd2, command);
       if (stalled) begin
@@ -720,6 +788,8 @@ module ahb_slave_tb;
       end
       core_reset_states[handshake_state()]++;
       pulse_core_reset(CORE_RESET_PS);
+      started = starts_at_reset - starts_before;
+      sent    = sent_at_reset - sent_before;
       wait_done(id);
       ingress_stall = 1'b0;
       wait_core_ready("core ready after reset");
@@ -728,19 +798,29 @@ module ahb_slave_tb;
       if (response_of[id] === 1'b1) begin
         errors_model++;
         check(sent_writes.size() == sent_before && (status & STATUS_BUSY) == 0, $sformatf("refused COMMAND at offset %0d: STATUS %08h, %0d writes", offset, status, sent_writes.size() - sent_before));
-      end else if (stalled) begin
+      end else if (started == 0) begin
         check(status == STATUS_ABORTED, $sformatf("offset %0d: STATUS %08h, expected aborted", offset, status));
         check(sent_writes.size() == sent_before, $sformatf("offset %0d: aborted command sent %0d writes", offset, sent_writes.size() - sent_before));
       end else begin
-        check(sent_writes.size() <= sent_before + 1, $sformatf("offset %0d: %0d writes", offset, sent_writes.size() - sent_before));
-        check((status & STATUS_ABORTED) != 0 || sent_writes.size() == sent_before + 1, $sformatf("offset %0d: neither sent nor aborted", offset));
-        if (sent_writes.size() == sent_before + 1) begin
-          check(write_matches(sent_writes[sent_before], command), $sformatf("offset %0d: write whole", offset));
+        // A started write is sent again after the reset unless the
+        // handshake had closed, so one that was done may go out twice.
+        check(status == 32'd0, $sformatf("offset %0d: STATUS %08h after a started write, expected not aborted", offset, status));
+        if (sent == 0) begin
+          resets_in_write++;
+          check(sent_writes.size() == sent_before + 1, $sformatf("offset %0d: started write sent %0d times after the reset", offset, sent_writes.size() - sent_before));
+        end else begin
+          resets_after_done++;
+        end
+        for (int write = sent_before; write < sent_writes.size(); write++) begin
+          check(write_matches(sent_writes[write], command), $sformatf("offset %0d: write %0d whole", offset, write - sent_before));
         end
       end
       repeat (60) @(posedge core_clock);
-      check(sent_writes.size() <= sent_before + 1 && !tw_valid, $sformatf("offset %0d: no replay after core reset", offset));
+      check(sent_writes.size() <= sent_before + 2 && !tw_valid, $sformatf("offset %0d: no replay after core reset", offset));
     end
+    check(resets_in_write > 0, $sformatf("core reset hit %0d writes between start and done", resets_in_write));
+    $display("FIGURE core_reset_in_write %0d", resets_in_write);
+    $display("FIGURE core_reset_after_done %0d", resets_after_done);
 
     foreach (core_reset_states[state]) begin
       if (state == 4 || state == 6 || state == 7 || state == 3) begin
@@ -850,6 +930,137 @@ module ahb_slave_tb;
     stage_model[3] = 32'h5555_5555;
   endtask
 
+  // A started write through a fabric reset and then a core reset, the pins
+  // never low together. The core side keeps only the started flag through
+  // the core reset, and the fabric side must stay recovering until the
+  // write has gone out again.
+  task automatic test_started_resets();
+    logic [31:0] command;
+    logic [31:0] status;
+    int          sent_before;
+    int          starts_before;
+    int          cycles = 0;
+    time         reset_start;
+
+    ingress_delay = 0;
+    done_stall    = 1'b1;
+    load_stage("started write staging");
+    sent_before   = sent_writes.size();
+    starts_before = starts_seen;
+    command = random_command();
+    bus_write_expect(ADDRESS_COMMAND, command, 1'b0, "COMMAND before the resets");
+    while (starts_seen == starts_before && cycles < 200) begin
+      @(posedge core_clock);
+      cycles++;
+    end
+    check(starts_seen == starts_before + 1, "write started before the resets");
+
+    // fabric reset: the core still holds the write
+    pulse_fabric_reset(FABRIC_RESET_PS);
+    read_status(status);
+    check(status == STATUS_RECOVERING, $sformatf("STATUS %08h after fabric reset with the write started", status));
+
+    // core reset: only the started flag is left
+    reset_start = $time;
+    core_rst_n  = 1'b0;
+    repeat (4) @(posedge fabric_clock);
+    check(command_started === 1'b1 && command_taken === 1'b0 && command_sent === 1'b0, "core reset leaves started alone");
+    read_status(status);
+    check(status == (STATUS_CORE_RESET | STATUS_RECOVERING), $sformatf("STATUS %08h during core reset with started alone, expected %08h", status, STATUS_CORE_RESET | STATUS_RECOVERING));
+    write_counted(16'h08, random_word(), 1'b1, "staging write with started alone");
+    write_counted(ADDRESS_COMMAND, random_command(), 1'b1, "COMMAND with started alone");
+    if ($time - reset_start < CORE_RESET_PS) begin
+      #(CORE_RESET_PS - ($time - reset_start));
+    end
+    core_rst_n = 1'b1;
+
+    // the core takes the write again although nothing requests it
+    wait_core_ready("core ready after the second reset");
+    read_status(status);
+    check(status == STATUS_RECOVERING, $sformatf("STATUS %08h while the write is sent again", status));
+    check(command_request === 1'b0, "request dropped by the fabric reset");
+    write_counted(16'h08, random_word(), 1'b1, "staging write while the write is sent again");
+    write_counted(ADDRESS_COMMAND, random_command(), 1'b1, "COMMAND while the write is sent again");
+    done_stall = 1'b0;
+    wait_status_clear(STATUS_RECOVERING | STATUS_BUSY, 100, "recovering after the write is sent again");
+    check(starts_seen == starts_before + 2, $sformatf("write started %0d times", starts_seen - starts_before));
+    check(sent_writes.size() == sent_before + 1 && write_matches(sent_writes[sent_before], command), "started write sent again whole after the core reset");
+    read_status(status);
+    check(status == 32'd0, $sformatf("STATUS %08h after the write is sent again", status));
+    bus_read_expect(ADDRESS_ERRORS, 32'(errors_model), "ERRORS after the started write");
+    for (int word = 0; word < 8; word++) begin
+      bus_read_expect(16'(4 * word), stage_model[word], "staging kept through both refusals");
+    end
+  endtask
+
+  // The stand-in holds started with taken and sent low, once after a fabric
+  // reset and once after the request has ended
+  task automatic test_started_alone();
+    logic [31:0] command;
+    logic [31:0] status;
+    logic [31:0] value;
+    int          cycles = 0;
+
+    @(posedge core_clock);
+    check(!loader_taken && !loader_sent && !loader_started && loader_running && !command_request, "handshake idle before the stand-in takes it");
+    core_model_on = 1'b1;
+
+    // recovering while started is high
+    model_started <= 1'b1;
+    repeat (4) @(posedge fabric_clock);
+    pulse_fabric_reset(FABRIC_RESET_PS);
+    read_status(status);
+    check(status == STATUS_RECOVERING, $sformatf("STATUS %08h after fabric reset, started alone", status));
+    write_counted(16'h18, random_word(), 1'b1, "staging write while recovering, started alone");
+    write_counted(ADDRESS_COMMAND, random_command(), 1'b1, "COMMAND while recovering, started alone");
+    repeat (20) @(posedge fabric_clock);
+    read_status(status);
+    check(status == STATUS_RECOVERING, $sformatf("STATUS %08h later, started alone", status));
+    bus_read_expect(16'h18, stage_model[6], "staging unchanged while recovering");
+    @(posedge core_clock);
+    model_started <= 1'b0;
+    wait_status_clear(STATUS_RECOVERING, 20, "recovering once started falls");
+    read_status(status);
+    check(status == 32'd0, $sformatf("STATUS %08h once started falls", status));
+    value = random_word();
+    bus_write_expect(16'h18, value, 1'b0, "staging write once recovered");
+    stage_model[6] = value;
+
+    // busy after the request has ended while started is high
+    command = random_command();
+    bus_write_expect(ADDRESS_COMMAND, command, 1'b0, "COMMAND to the stand-in");
+    @(posedge core_clock);
+    model_taken   <= 1'b1;
+    model_started <= 1'b1;
+    repeat (3) @(posedge core_clock);
+    model_sent <= 1'b1;
+    while (command_request && cycles < 40) begin
+      @(posedge fabric_clock);
+      cycles++;
+    end
+    check(!command_request, "request ends on sent");
+    @(posedge core_clock);
+    model_taken <= 1'b0;
+    model_sent  <= 1'b0;
+    repeat (4) @(posedge fabric_clock);
+    read_status(status);
+    check(status == STATUS_BUSY, $sformatf("STATUS %08h after the request ended, started alone", status));
+    write_counted(16'h18, random_word(), 1'b1, "staging write while busy, started alone");
+    write_counted(ADDRESS_COMMAND, random_command(), 1'b1, "COMMAND while busy, started alone");
+    read_status(status);
+    check(status == STATUS_BUSY, $sformatf("STATUS %08h still busy, started alone", status));
+    @(posedge core_clock);
+    model_started <= 1'b0;
+    wait_status_clear(STATUS_BUSY, 20, "busy once started falls");
+    read_status(status);
+    check(status == 32'd0, $sformatf("STATUS %08h once started falls after the request", status));
+    bus_read_expect(16'h18, stage_model[6], "staging unchanged while busy");
+    bus_read_expect(ADDRESS_ERRORS, 32'(errors_model), "ERRORS after the stand-in");
+
+    @(posedge core_clock);
+    core_model_on = 1'b0;
+  endtask
+
   // Address phases that complete while the synchronized fabric reset is low
   task automatic test_phase_in_reset();
     logic [31:0] data;
@@ -947,10 +1158,12 @@ module ahb_slave_tb;
   task automatic test_both_resets();
     logic [31:0] command;
     int          sent_before;
+    int          starts_before;
     for (int offset = 0; offset < 12; offset++) begin
       ingress_delay = int'(random_below(6));
       load_stage("both resets staging");
-      sent_before = sent_writes.size();
+      sent_before   = sent_writes.size();
+      starts_before = starts_seen;
       command = random_command();
       void'(submit(1'b0, 1'b1, ADDRESS_COMMAND, 3'd2, command));
       repeat (offset) @(posedge fabric_clock);
@@ -959,8 +1172,10 @@ module ahb_slave_tb;
         pulse_core_reset(CORE_RESET_PS);
         pulse_fabric_reset(FABRIC_RESET_PS);
       join
+      check(command_started === 1'b0, $sformatf("offset %0d: started cleared by both resets", offset));
       wait_core_ready("core ready after both resets");
       wait_status_clear(STATUS_BUSY | STATUS_RECOVERING, 100, "idle after both resets");
+      check(sent_writes.size() == sent_at_reset, $sformatf("offset %0d: no write sent again after both resets, %0d started before", offset, starts_at_reset - starts_before));
       check(sent_writes.size() <= sent_before + 1, "at most one write after both resets");
       if (sent_writes.size() == sent_before + 1) begin
         check(write_matches(sent_writes[sent_before], command), "write whole after both resets");
@@ -993,6 +1208,7 @@ module ahb_slave_tb;
     repeat (3) @(posedge fabric_clock);
     check(!$isunknown({hreadyout, hresp, hrdata, core_reset_n, fabric_reset_n, partition_rst_n}), "bus outputs and resets known after reset");
     check(!$isunknown({tw_valid, command_request, command_taken, command_sent, core_running, snapshot_request, snapshot_ack}), "handshake known after reset");
+    check(both_reset_n === 1'b1 && command_started === 1'b0, "started flag clear after power-up");
     wait_core_ready("core ready after power-up");
 
     test_registers();
@@ -1001,6 +1217,8 @@ module ahb_slave_tb;
     test_core_reset_pending();
     test_fabric_reset_sweep();
     test_recovering();
+    test_started_resets();
+    test_started_alone();
     test_phase_in_reset();
     test_counters();
     test_both_resets();
