@@ -20,7 +20,8 @@ All fixes below are part of *Subscription matcher: specification* and
 of the plan was reviewed in a further round, whose findings D1 to D4
 (serious) and d1 to d5 (minor) are listed in section 3. Section 4 lists
 the faults W1 to W5 found in the RTL and the checks of release 1.2 and of
-the derivative at commit ``94ed7c8``.
+the derivative at commit ``94ed7c8``, and section 5 the fault W6 found in
+the RTL of both builds at commit ``68db38c``.
 
 2 Findings
 ==========
@@ -336,4 +337,27 @@ W5    The flat check took scan_en to the        minor     A maximum delay of 5 n
       clock gates of shift groups 1 to 3 as a             port's arrival, less each gate's        (5 ns added on the port's
       false path, so the wire from the port to            setup, and a count of the gates         net fails the bound)
       six partitions' gates was timed nowhere.            timed.
+====  ========================================  ========  ======================================  ==========================
+
+5 Resets in turn
+================
+
+W6 was found in the RTL of both builds at commit ``68db38c``. Its fix
+(commit ``c9e1412``, with ``59af6ef``) is a new RTL freeze of both tops;
+the partition RTL is unchanged. The directed tests below fail on the RTL
+of ``68db38c`` and pass on the fixed RTL in both builds.
+
+====  ========================================  ========  ======================================  ==========================
+ID    Failing case                              Severity  Fix                                     Covered by
+====  ========================================  ========  ======================================  ==========================
+W6    A core reset and a fabric reset in turn,  serious   The core takes a started write again    ``make directed``:
+      in either order, while a partition still            after its reset whether or not the      reset_core_fabric (46 of
+      held a started leaf write: the fabric               fabric side still requests it, and      70 mixed at four lanes, 50
+      reset dropped the request, the write was            keeps the started flag until the        at eight, on ``68db38c``),
+      not sent again, and the word stayed in              handshake ends; only both pins low      reset_fabric_core (54 and
+      only some partitions with STATUS 0                  together clear it. The fabric side      45 of 59), and
+      (both builds).                                      keeps ``recovering`` or ``busy`` until  reset_not_started
+                                                          the write is out. Interface section 8   (16 tries, one ID each)
+                                                          states the rule for commands whose end
+                                                          was not seen before a fabric reset.
 ====  ========================================  ========  ======================================  ==========================

@@ -67,20 +67,20 @@ matcher,bench_pace_single_words_cycles_per_event,16
 matcher,bench_rated_cycles_per_event,16
 matcher,bench_repeats_cycles_per_event,8.101
 matcher,bench_table_order_cycles_per_event,9.355
-matcher,cell_area_um2,4509.68
+matcher,cell_area_um2,4630.32
 matcher,core_area_um2,209952
 matcher,die_area_um2,209952
-matcher,excepted_endpoints,1142
+matcher,excepted_endpoints,1150
 matcher,exceptions,15
-matcher,hold_slack_ns,0.019451
+matcher,hold_slack_ns,0.020228
 matcher,lane_cycles_per_event,64
 matcher,max_delays_ns,6
 matcher,period_ns,1
 matcher,power_mw,180.525
-matcher,setup_slack_ns,0.009843
-matcher,synth_cells,23486
-matcher,timed_endpoints,28419
-matcher,wire_length_um,422872
+matcher,setup_slack_ns,0.002529
+matcher,synth_cells,23364
+matcher,timed_endpoints,28428
+matcher,wire_length_um,414725
 matcher_lanes8,bench_cycles_per_event,8
 matcher_lanes8,bench_first_match_cycles,24
 matcher_lanes8,bench_heavy_repeats_cycles_per_event,6.618
@@ -95,17 +95,17 @@ matcher_lanes8,bench_pace_single_words_cycles_per_event,8
 matcher_lanes8,bench_rated_cycles_per_event,8
 matcher_lanes8,bench_repeats_cycles_per_event,6
 matcher_lanes8,bench_table_order_cycles_per_event,8.675
-matcher_lanes8,cell_area_um2,4879.61
+matcher_lanes8,cell_area_um2,5103.66
 matcher_lanes8,core_area_um2,227812
 matcher_lanes8,die_area_um2,227812
-matcher_lanes8,excepted_endpoints,1158
+matcher_lanes8,excepted_endpoints,1166
 matcher_lanes8,exceptions,15
-matcher_lanes8,hold_slack_ns,0.019261
+matcher_lanes8,hold_slack_ns,0.014797
 matcher_lanes8,lane_cycles_per_event,64
 matcher_lanes8,max_delays_ns,6
 matcher_lanes8,period_ns,1
 matcher_lanes8,power_mw,193.792
-matcher_lanes8,setup_slack_ns,0.024243
-matcher_lanes8,synth_cells,26469
-matcher_lanes8,timed_endpoints,30051
-matcher_lanes8,wire_length_um,446393
+matcher_lanes8,setup_slack_ns,0.015409
+matcher_lanes8,synth_cells,26670
+matcher_lanes8,timed_endpoints,30060
+matcher_lanes8,wire_length_um,464029
