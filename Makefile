@@ -434,7 +434,7 @@ release-verdict-bad:
 	rm -rf $(VERDICT_BAD)
 	mkdir -p $(VERDICT_BAD)/level $(VERDICT_BAD)/checks
 	printf '{"verdict": "PASS"}\n' > $(VERDICT_BAD)/level/report.json
-	printf 'CHECK FAIL clock_check:flat:func:SS:core_clk:insertion_570ps 586.6ps <=570ps\n' > $(VERDICT_BAD)/checks/clock-check.log
+	printf 'CHECK FAIL clock_check:partition:func:SS:clk:insertion_185ps 193.7ps <=185ps\n' > $(VERDICT_BAD)/checks/clock-check.log
 	echo 2 > $(VERDICT_BAD)/checks/clock-check.status
 	python3 scripts/release_verdict.py --pending signoff/pending --report $(VERDICT_BAD)/level/report.json \
 	  --checks $(VERDICT_BAD)/checks | tee $(VERDICT_BAD)/listed.txt

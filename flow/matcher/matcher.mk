@@ -29,8 +29,9 @@ TOP_BUMP_PITCH    = 50.0
 TOP_PAD_SIZE      = 16.0
 # extra M7 straps in the east strip: net and x in um (pdn.tcl)
 TOP_EAST_STRAPS   =
-# 1 trims the M6 pads of the rails' via stacks (pdn.tcl)
-TOP_STACK_NARROW_PADS = 0
+# 1 trims the M6 pads of the rails' via stacks (pdn.tcl), which frees M6
+# tracks for the spine trunk
+TOP_STACK_NARROW_PADS = 1
 # placement and scan: four core chains and the fabric chain
 TOP_PLACE_DENSITY = 0.55
 TOP_CORNER        = SS
@@ -43,8 +44,12 @@ TOP_TRUNK_BUFFER         = INVx8_ASAP7_75t_SL
 TOP_TRUNK_SPACING        = 100
 TOP_TRUNK_FIRST          = BUFx16f_ASAP7_75t_SL
 TOP_TRUNK_FORK           = INVx6_ASAP7_75t_SL
-# rows from the spine's centre row to the trunk's
-TOP_TRUNK_ROWS           = 0
+# Rows from the spine's centre row to the trunk's. In the centre rows the
+# east legs jogged around signal wires on M6 (13 um of M7 detour on one leg,
+# partitions 4 to 7 some 16 ps behind 0 to 3, flat insertion 596.4 ps in
+# shift at SS). Two rows inside the spine's south edge, where M6 is least
+# used, as in the eight-lane build since run 016 (run 021: 560.7 ps).
+TOP_TRUNK_ROWS           = -19
 TOP_TRUNK_X              = 3.0
 TOP_TRUNK_LAYERS         = M6-M7
 TOP_TRUNK_WIDTH          =
