@@ -161,6 +161,15 @@ foreach inst [$block getInsts] {
 }
 puts "vertical channels: $channel_rows rows and $channel_taps taps removed"
 
+# The edge strips' rows run the whole width, across the channels' ends, and
+# timing repair once put a buffer there. Hard blockages keep the channels to
+# wires and straps above and below the spine.
+foreach span $channel_spans {
+  lassign $span left right
+  odb::dbBlockage_create $block $left 0 $right [expr {round($spine_bottom * $dbu)}]
+  odb::dbBlockage_create $block $left [expr {round($spine_top * $dbu)}] $right [expr {round($die_height * $dbu)}]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
