@@ -67,20 +67,20 @@ matcher,bench_pace_single_words_cycles_per_event,16
 matcher,bench_rated_cycles_per_event,16
 matcher,bench_repeats_cycles_per_event,8.101
 matcher,bench_table_order_cycles_per_event,9.355
-matcher,cell_area_um2,4434.81
+matcher,cell_area_um2,4396.98
 matcher,core_area_um2,209952
 matcher,die_area_um2,209952
 matcher,excepted_endpoints,1150
 matcher,exceptions,15
-matcher,hold_slack_ns,0.018758
+matcher,hold_slack_ns,0.017501
 matcher,lane_cycles_per_event,64
 matcher,max_delays_ns,6
 matcher,period_ns,1
 matcher,power_mw,180.525
-matcher,setup_slack_ns,0.071618
+matcher,setup_slack_ns,0.065669
 matcher,synth_cells,23364
 matcher,timed_endpoints,28428
-matcher,wire_length_um,409240
+matcher,wire_length_um,409592
 matcher_lanes8,bench_cycles_per_event,8
 matcher_lanes8,bench_first_match_cycles,24
 matcher_lanes8,bench_heavy_repeats_cycles_per_event,6.618
