@@ -95,17 +95,17 @@ matcher_lanes8,bench_pace_single_words_cycles_per_event,8
 matcher_lanes8,bench_rated_cycles_per_event,8
 matcher_lanes8,bench_repeats_cycles_per_event,6
 matcher_lanes8,bench_table_order_cycles_per_event,8.675
-matcher_lanes8,cell_area_um2,5103.66
+matcher_lanes8,cell_area_um2,5008.2
 matcher_lanes8,core_area_um2,227812
 matcher_lanes8,die_area_um2,227812
 matcher_lanes8,excepted_endpoints,1166
 matcher_lanes8,exceptions,15
-matcher_lanes8,hold_slack_ns,0.014797
+matcher_lanes8,hold_slack_ns,0.019961
 matcher_lanes8,lane_cycles_per_event,64
 matcher_lanes8,max_delays_ns,6
 matcher_lanes8,period_ns,1
 matcher_lanes8,power_mw,193.792
-matcher_lanes8,setup_slack_ns,0.015409
+matcher_lanes8,setup_slack_ns,0.015863
 matcher_lanes8,synth_cells,26670
 matcher_lanes8,timed_endpoints,30060
-matcher_lanes8,wire_length_um,464029
+matcher_lanes8,wire_length_um,455762
