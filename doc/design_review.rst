@@ -345,7 +345,7 @@ W5    The flat check took scan_en to the        minor     A maximum delay of 5 n
 W6 was found in the RTL of both builds at commit ``68db38c``. Its fix
 (commit ``c9e1412``, with ``59af6ef``) is a new RTL freeze of both tops;
 the partition RTL is unchanged. The directed tests below fail on the RTL
-of ``68db38c`` and pass on the fixed RTL in both builds.
+of ``68db38c`` and pass on the fixed RTL in both builds (run 021).
 
 ====  ========================================  ========  ======================================  ==========================
 ID    Failing case                              Severity  Fix                                     Covered by

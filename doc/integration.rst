@@ -18,9 +18,9 @@ to the distributor. The function, ports and registers are specified in
 *Subscription matcher: interface*, and the architecture, floorplan and
 budgets in *Subscription matcher: specification*.
 
-The figures in these notes are those of the layouts of run 020, from the
-RTL of commit ``b2e3a6e``, which are signed off at both levels. Section 12
-gives their verdicts and what is still open.
+The figures in these notes are those of the four-lane release run of run
+021 (commit ``4588e1b``, RTL of ``59af6ef``), whose layouts are signed off
+at both levels. Section 12 gives its verdict and what is still open.
 
 2 Outline and layers
 ====================
@@ -122,15 +122,15 @@ include SRAM power are estimates, because the SRAM models are abstract.
 =========================================  ======  ===============================  ====================
 Figure                                     Limit   Result                           Run
 =========================================  ======  ===============================  ====================
-Power of one partition, workload                   21.5 mW, of which about 14.2     020, partition
+Power of one partition, workload                   21.5 mW, of which about 14.2     021, partition
                                                    mW in the SRAMs (estimate,
                                                    run 005)
-Power of the top, workload                         180.5 mW with its eight          020, top
+Power of the top, workload                         180.6 mW with its eight          021, top
                                                    partitions (estimate)
-Drop in a partition, workload              0.48%   0.28% (1.93 mV)                  020, partition
-Drop at the top's own cells, workload      1.92%   1.28% (8.97 mV)                  020, top
-Both levels added, shift, worst group      3%      2.535% (VSS, group 0)            020, ``make ir``
-Both levels added, workload x 1.25         3%      1.785%                           020, ``make ir``
+Drop in a partition, workload              0.48%   0.28% (1.93 mV)                  021, partition
+Drop at the top's own cells, workload      1.92%   1.28% (8.97 mV)                  021, top
+Both levels added, shift, worst group      3%      2.536% (VSS, group 0)            021, ``make ir``
+Both levels added, workload x 1.25         3%      1.785%                           021, ``make ir``
 =========================================  ======  ===============================  ====================
 
 The power rows and the drops of one level come from the whole sign-off
@@ -144,25 +144,25 @@ same layouts.
 The requirement is an insertion delay of at most 595 ps from ``core_clk``
 to every flop and a skew of at most 100 ps, at SS. The Liberty view of the
 top includes the block's clock tree in its port timing. The figures at SS
-are given in the table below (``make clock-check`` in run 020, on the final
+are given in the table below (``make clock-check`` in run 021, on the final
 layouts with their extracted wires and a 5% late derate).
 
 ===========================================  ==========================================
 Figure                                       SS
 ===========================================  ==========================================
-Insertion delay to every flop, flat          588.1 ps in func, 588.6 ps in capture,
-                                             559.6 to 591.7 ps in shift
-Skew over every flop, flat                   35.4 to 55.7 ps
-``core_clk`` to the partition ``clk`` pins   368.4 to 400.3 ps, the pins of one clock
-                                             within 13.9 ps
+Insertion delay to every flop, flat          561.1 ps in func, 561.6 ps in capture,
+                                             527.6 to 561.1 ps in shift
+Skew over every flop, flat                   34.9 to 51.6 ps
+``core_clk`` to the partition ``clk`` pins   336.3 to 370.2 ps, the pins of one clock
+                                             within 18.1 ps
 Partition ``clk`` pin to its flops           193.7 ps (the partition's own check, at a
                                              25 ps input slew)
-``fabric_clk`` to every fabric flop          550.1 ps, skew 5.5 ps
+``fabric_clk`` to every fabric flop          541.6 ps, skew 2.7 ps
 ===========================================  ==========================================
 
-Insertion meets the requirement's 595 ps by 3.3 ps at the worst (shift
-group 0) and misses the specification's 570 ps by up to 21.7 ps. Skew
-meets the specification's 80 ps in every mode.
+Insertion meets the specification's 570 ps by 8.4 ps at the worst
+(capture) and the requirement's 595 ps by 33.4 ps. Skew meets the
+specification's 80 ps in every mode.
 
 6 Test clock controller
 =======================
@@ -377,23 +377,19 @@ around.
 12 Release status
 =================
 
-The layouts of run 020, from the RTL of commit ``b2e3a6e``, are signed
-off at both levels: the whole sign-off run of each level ends in SIGNOFF
-PASS, the partition's with 28 checks and the top's with 29, and 26 of the
-top's 30 mutants are caught against the bar of 85%. The release run of
-one commit (``make signoff`` on a clean clone) has not been run on them,
-and the last release run is that of release 1.2 (run 013, RELEASE OPEN).
-The project's own checks on run 020's layouts fail only on the clock
-budgets of the plan, which stay open in the sign-off pending list. They
-are given in the table below, with their figures in section 5.
+The release run of run 021 (``make signoff`` on a clean clone of commit
+``4588e1b``, RTL of ``59af6ef``) ends in RELEASE OPEN. The whole sign-off
+run of each level ends in SIGNOFF PASS, the partition's with 29 checks and
+the top's with 30, and 26 of the top's 30 mutants are caught against the
+bar of 85%. The project's own checks fail only on the plan's budget for
+the partition's own clock tree, which stays open in the sign-off pending
+list. It is given in the table below, with its figures in section 5. The
+eight-lane derivative's new top has had no whole sign-off run or release
+run.
 
 ======================================  =====================================================
 Item                                    Cause
 ======================================  =====================================================
-Insertion at every flop                 Over the specification's 570 ps in func, capture
-                                        and shift groups 0 and 1. The requirement's 595 ps
-                                        is met.
-Top clock segment                       Over the plan's 385 ps in func, capture and shift
-                                        group 0
-Partition tree                          Over the plan's 185 ps from the partition's pin
+Partition tree                          193.7 ps from the partition's pin against the
+                                        plan's 185 ps. The whole insertion meets 570 ps.
 ======================================  =====================================================

@@ -540,7 +540,8 @@ hold only the buffers of the partitions' scan ports, because every port
 that switches needs a buffer of the top's own. The channels are a 12 um
 spine, 12 um west and east strips, the edge strips and vertical channels v
 between the columns. All channels are plain and at most 12 um wide, and the
-vertical channels hold no rows.
+vertical channels hold no rows. The edge strips' rows run the whole width,
+so hard placement blockages cover each vertical channel's span in them.
 
 For a partition w wide and h tall the outline is
 
@@ -641,7 +642,9 @@ generator. The top's tree is a designed trunk. One root mux at the corner
 passes ``core_clk``, or ``test_clk_0`` in test modes, and takes the clock
 pin directly. The trunk runs north along the west strip to the spine and
 east along the spine as a balanced tree, with a tap at each column centre,
-on M6 and M7 at double spacing. Its repeaters are SLVT inverters every
+on M6 and M7 at double spacing. Along the spine it runs 19 rows south of
+the centre row, where fewer M6 tracks are in use, past rail via stacks
+whose M6 pads are trimmed to the V6 bar. Its repeaters are SLVT inverters every
 100 um (a buffer behind the root mux, a smaller inverter at the start of
 each leg out of a fork), an even number to every tap, so that each tap
 lies the same wire and the same stages from the root. At each tap a clock
@@ -696,7 +699,10 @@ the pin (run 015). At the top, the via stacks from the rails to M7 carry
 M6 pads trimmed to the V6 bar, so that the M6 trunk passes them without a
 jog, and the spine trunk runs 19 rows south of the spine's centre, where
 fewer M6 tracks are in use. With run 014's partition tree that took flat
-insertion from 613.9 to 574.0 ps (run 016).
+insertion from 613.9 to 574.0 ps (run 016). The four-lane top takes the
+same row and pads since run 021, where its centre-row trunk had jogged
+around signal wires in the east legs (flat insertion 596.4 ps in shift,
+560.7 ps on the new row).
 
 Grid additions of the derivative stay out of the spine trunk's tracks,
 because via stacks there slowed the trunk by about 20 ps in a trial of the

@@ -51,6 +51,9 @@ Run  Level            Stage     WNS    TNS    Hold      Overflow   DRC    Area u
 020  matcher          final     +9.8   0.0    +19.5     0          0      209,952.0   33,331  RTL b2e3a6e, SIGNOFF PASS
 020  partition (8L)   final     +20.1  0.0    +8.5      0          0      25,322.6    35,678  RTL b2e3a6e, SIGNOFF PASS
 020  matcher (8L)     final     +24.2  0.0    +19.3     7          0      227,812.5   34,437  RTL b2e3a6e, SIGNOFF PASS
+021  match_partition  final     +15.0  0.0    +10.2     0          0      23,219.8    28,929  RTL 59af6ef, SIGNOFF PASS
+021  matcher          final     +65.7  0.0    +17.5     1          0      209,952.0   31,813  RTL 59af6ef, SIGNOFF PASS
+021  matcher (8L)     final     +15.9  0.0    +20.0     6          0      227,812.5   36,158  RTL 59af6ef, slack only
 ===  ===============  ========  =====  =====  ========  =========  =====  ==========  ======  ==========================
 
 Rows marked (8L) are the eight-lane derivative's levels
@@ -64,8 +67,11 @@ overflow is that of the stage's own global route, against the capacity
 left after the share kept back (run 013's top: 18 single tracks on edges
 with free tracks, routed with no marker). Run 004
 (mutants, no layout) caught 19 of 30 mutants over all modules and 18 of
-20 in control logic. Run 007 declares the RTL freeze, and run 020 a
-new one of both builds (commit ``b2e3a6e``), laid out again. Final-stage rows
+20 in control logic. Run 007 declares the RTL freeze, run 020 a new one
+of both builds (commit ``b2e3a6e``), laid out again, and run 021 another
+(commit ``59af6ef``, the tops only). Run 021's rows are those of the
+four-lane release run; its partitions' layouts are run 020's, byte for
+byte, and the eight-lane top's row gives sign-off's slack check alone. Final-stage rows
 give sign-off's figures: setup at SS and hold at FF with extracted wires,
 and placed cells without fill.
 

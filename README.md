@@ -17,58 +17,58 @@ shift clocks, capture).
 
 ![Routed top level: eight partitions in two rows, the north row mirrored, the spine between them](doc/images/matcher_routed.png)
 
-The picture shows the routed top of run 020, drawn by `make picture-doc`
+The picture shows the routed top of run 021, drawn by `make picture-doc`
 from `build/matcher/6_final.def`, with the picture of one routed partition
 in `doc/images/match_partition_routed.png`.
 
 ## Status
 
-The RTL of both builds is frozen at commit `b2e3a6e`, which mends three
-faults found in release 1.2 (design review, section 4): a table write
-whose command had ended could be lost or torn by a core reset or a shift
-session, and at four lanes the packing rule took the latency case to 25
-cycles and a rated event of 32 subscribers to 20 cycles. `busy` now
-clears once every target partition has written the word, a core reset
-aborts a command only if none of its write had left the core (one that had
-is sent again), and an event's first beat leaves at once. The directed
-tests (`make directed`) fail on the RTL of `94ed7c8` and pass on this RTL
-in both builds.
+The RTL of both builds is frozen at commit `59af6ef`, which with
+`c9e1412` mends a fault found at `68db38c` (design review, section 5): a
+table write that had started could stay in only some partitions when a
+core reset and a fabric reset came one after the other. The core now sends
+a started write again after its reset whether or not the fabric side still
+requests it, STATUS shows `recovering` or `busy` until the write is out,
+and the interface specification (section 8) states which commands
+software writes again after a fabric reset. The directed tests (`make
+directed`) fail on the RTL of `68db38c` and pass on this RTL in both
+builds. The partition RTL is unchanged.
 
 Both levels of both builds were laid out again from the files of commit
-`7d4738f` and each level's whole sign-off run ends in **SIGNOFF PASS**
-(run 020, `runs/020_rtl_fix.rst`): the four-lane partition with 28 checks
-and its top with 29, the same for the derivative. The figures below come
-from those runs and from the project's own checks with the scripts of
-commit `2f24112`; later commits change unit benches, documents, records
-and pictures, none of them an input of a layout or of a sign-off run. The
-release run of one commit (`make signoff` on a clean clone, and `make
-release-lanes8`) has not been run on these layouts, so the last release
-stays release 1.2 (run 013, commit `e20a4d2`). On the four-lane layouts
-the own checks fail only on the plan's clock budgets, which
-`signoff/pending` lists with their figures.
+`28599c2` (run 021, `runs/021_reset_order.rst`). The partitions' layouts
+are byte-identical to run 020's. The four-lane top now runs its spine
+clock trunk in the derivative's row, and both tops keep cells out of the
+vertical channels' ends. The release run of the four-lane build, `make
+signoff` on a clean clone of commit `4588e1b`, ends in **RELEASE OPEN** (run 021, 127 minutes): both levels end in
+SIGNOFF PASS (the partition with 29 checks, the top with 30, each
+compared with `runs/signoff.csv`), every own check passes, and the one
+listed miss is the partition's own clock tree against the plan's 185 ps.
+The hand-off files were written again from that run. The figures below come from that run; later commits
+change records, pictures and documents only.
 
 Targets of the specification against measured results are listed below.
 
-| Target | Specification | Measured (run 020) | Source |
+| Target | Specification | Measured (run 021) | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, all modes | partition +15.0 ps, top +9.8 ps; flat +7.5 ps func, +179.4 ps shift, +1,642.5 ps capture | sign-off, `make flat-timing` |
-| Hold, all modes | no violation at SS and FF | partition +10.2 ps in every mode, top +20.7 ps func, +19.5 ps shift and capture (FF); flat +9.8 ps in every mode (FF) | sign-off, `make flat-timing` |
-| Shift paths | every scan flop timed in shift | 49,265 of 49,265 SI checks flat at SS and FF; scan_en to the gates of shift groups 1 to 3 timed at all 2,100 (+2,075.0 ps SS) | `make flat-timing` |
+| Core clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, all modes | partition +15.0 ps, top +65.7 ps; flat +7.5 ps func, +337.3 ps shift, +1,596.3 ps capture | sign-off, `make flat-timing` |
+| Hold, all modes | no violation at SS and FF | partition +10.2 ps in every mode, top +17.5 ps func, +19.7 ps shift and capture (FF); flat +9.8 ps in every mode (FF) | sign-off, `make flat-timing` |
+| Shift paths | every scan flop timed in shift | 49,265 of 49,265 SI checks flat at SS and FF; scan_en to the gates of shift groups 1 to 3 timed at all 2,100 (+2,282.5 ps SS) | `make flat-timing` |
 | Throughput, rated case | one event per 64/LANES cycles | 16.0 cycles per event at LANES = 4, also with 32 matched subscribers; bank layout (d) 12.0 | bench `workload`, `rated_pace`, `bank_layouts`; `make directed` |
 | First match latency | at most 24 cycles | 24 cycles in column 0 (21 to 23 in columns 1 to 3), clusters of one to four words | bench `latency`, `make directed` |
-| Table writes through resets | a command that ends with `aborted` clear is in every target | 127 core resets after a write, 19 after `busy` clears with a partition busy, 7 shift sessions: 0 wrong | `make directed` |
+| Table writes through resets | a started write reaches every target; a command that ends with `aborted` clear is in every target | 127 core resets after a write, 19 after `busy` clears with a partition busy, 7 shift sessions, 70 fabric resets after a core reset and 59 core resets after a fabric reset: 0 wrong | `make directed` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 17 of 20; top 26 of 30, 20 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 100% at both levels, no exclusion | sign-off |
 | Partition size | about 25,000 cells (limit 50,000) | 25,020 synthesized, 28,929 placed without taps | sign-off |
-| Top size | about 17,000 cells (limit 34,000) | 23,486 synthesized, 33,331 placed without taps | sign-off |
+| Top size | about 17,000 cells (limit 34,000) | 23,364 synthesized, 31,813 placed without taps | sign-off |
 | Static IR, sign-off | 0.48% partition, 1.92% top (workload) | partition 0.28% (1.93 mV), top 1.28% (8.97 mV) | sign-off |
 | DRC, LVS, routing | clean | both levels clean in the windows that sign-off samples, LVS and routing clean | sign-off |
 | Outlines | partition near-square at 53%, at most 23,650 um2; top 2:1, at most 210,500 um2, channels at most 12 um | 150.876 x 153.900 um (23,219.8 um2), 54.1%; 648.000 x 324.000 um (209,952 um2), channels 7.236 to 11.880 um | `make floorplan-final` |
-| SLVT share | at most 32% of cells | partition 6.4%, top 12.6% | `make floorplan-final` |
-| Insertion delay | at most 570 ps (requirement 595) at every flop, every mode | 588.1 ps func, 588.6 capture, 559.6 to 591.7 shift: miss of 570 (listed), 595 met by 3.3 ps | `make clock-check` |
-| Skew | at most 80 ps (requirement 100) at every flop | 35.4 to 55.7 ps | `make clock-check` |
-| Top clock segment | 385 ps, pins of one clock within 30 ps | 368.4 to 400.3 ps (miss, listed), within 2.6 to 13.9 ps | `make clock-check` |
-| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 2.002% to 2.535% (worst group 0, VSS), workload 1.785% | `make ir` |
+| SLVT share | at most 32% of cells | partition 6.4%, top 11.2% | `make floorplan-final` |
+| Insertion delay | at most 570 ps (requirement 595) at every flop, every mode | 561.1 ps func, 561.6 capture, 527.6 to 561.1 shift | `make clock-check` |
+| Skew | at most 80 ps (requirement 100) at every flop | 34.9 to 51.6 ps | `make clock-check` |
+| Top clock segment | 385 ps, pins of one clock within 30 ps | 336.3 to 370.2 ps, within 1.9 to 18.1 ps | `make clock-check` |
+| Partition clock tree | 185 ps from the partition's pin | 193.7 ps (miss, listed) | `make clock-check` |
+| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 2.002% to 2.536% (worst group 0, VSS), workload 1.785%; partition at most 0.752%, landing at most 1.426% | `make ir` |
 
 ## Eight-lane derivative
 
@@ -79,34 +79,40 @@ or 125 M events/s), into `build/match_partition_lanes8` and
 and `signoff/matcher_lanes8.toml`, which include the derivative's locked
 limits. The specification gives both builds' figures side by side, and
 the design review names the derivative's findings D1 to D4 and d1 to d5
-with their tests. Its partition synthesizes from the RTL of `b2e3a6e` to
-the same netlist as run 019's, and its top changed with the table write
-fix. The figures below come from run 020.
+with their tests. Its partition synthesizes to the same netlist as in runs
+019 and 020, and its layout from the files of `28599c2` is byte-identical
+to run 020's, whose whole sign-off run ended in **SIGNOFF PASS** (28
+checks). Its top was laid out again from the files of `28599c2` with the
+RTL of `59af6ef` (run 021).
 
 ![Routed eight-lane top level](doc/images/matcher_lanes8_routed.png)
 
-Status: both levels' whole sign-off runs end in **SIGNOFF PASS** (28 and
-29 checks) against the renewed lock. Every own check of the derivative passes on these layouts: flat timing in every mode and corner, the clock check at every flop with both the 580 ps budget and the requirement's 595 ps, the shift and four-state runs, the floorplan check and the drop check of both levels added.
+Status: the new top has **not** had a whole sign-off run, and the
+derivative's release run (`make release-lanes8`) was not run, because one
+whole sign-off runs at a time and the four-lane release run took the
+time. On the new top, sign-off's bench, size, placement, routing, slack,
+constrained, exceptions and mutants checks pass, as do the early runs of
+both levels, the floorplan check, the clock check at every flop and flat timing in every mode and corner (60,489 of 60,489 SI checks, all 5,844 gates under the scan_en bound).
+The rows below name the run of each figure.
 
-| Target | Requirement or budget | Measured (run 020) | Source |
+| Target | Requirement or budget | Measured | Source |
 |---|---|---|---|
-| Throughput, rated case | 8.0 cycles per event at 8 lanes | 8.000 (workload, rated pace, layouts a to c, 32 matched subscribers; layout (d) 7.923 against its bound of 8.0) | bench, `make VARIANT=lanes8 directed` |
+| Throughput, rated case | 8.0 cycles per event at 8 lanes | 8.000 (workload, rated pace, layouts a to c, 32 matched subscribers; layout (d) 7.923 against its bound of 8.0) | bench (run 021), `make VARIANT=lanes8 directed` |
 | First match latency | at most 24 cycles | 24 (no margin) | bench `latency`, directed tests |
 | Return path | 32 IDs in 8 beats, no empty beat but a no-ID event's | 0 beats over the rule in 360 events; 8.000 cycles per event in every phase | `make VARIANT=lanes8 return-beats` (run 017) |
-| Table writes through resets | a command that ends with `aborted` clear is in every target | 0 wrong in 153 resets and shift sessions | `make VARIANT=lanes8 directed` |
-| Setup, SS | no violation in any mode | partition +20.1 ps; top +24.2 ps; flat +13.6 ps func, +285.4 ps shift, +1,740.4 ps capture | sign-off, `make VARIANT=lanes8 flat-timing` |
-| Hold, FF | no violation in any mode | partition +8.5 ps in every mode; top +19.3 ps func, +20.3 ps shift and capture; flat +8.7 ps in func, shift and capture; 60,489 of 60,489 SI checks and all 5,844 gates under the scan_en bound (+2,829.6 ps SS) timed | sign-off, `make VARIANT=lanes8 flat-timing` |
-| Insertion at every flop | at most 580 ps (requirement 595) | 548.7 func, 549.2 capture, 547.0 to 552.3 shift; the requirement's 595 ps met in every mode | `make VARIANT=lanes8 clock-check` |
-| Skew | at most 80 ps (requirement 100) | 35.1 to 43.2 ps (fabric_clk 4.9) | clock check |
-| Top segment, pins of one clock | 390 ps, within 30 ps | 367.6 to 372.9 ps, within 0.6 to 14.8 ps | clock check |
+| Table writes through resets | a started write reaches every target; a command that ends with `aborted` clear is in every target | 0 wrong in 153 resets and shift sessions and in 129 resets in turn | `make VARIANT=lanes8 directed` |
+| Setup, SS | no violation in any mode | partition +20.1 ps (run 020); top +15.9 ps (run 021, slack check); flat +13.6 ps func, +262.3 ps shift, +1,753.8 ps capture (run 021) | sign-off, `make VARIANT=lanes8 flat-timing` |
+| Hold, FF | no violation in any mode | partition +8.5 ps in every mode (run 020); top +20.7 ps func, +20.0 ps shift and capture (run 021); flat +8.7 ps in func, shift and capture, scan_en to the gates +2,893.7 ps SS (run 021) | sign-off, `make VARIANT=lanes8 flat-timing` |
+| Insertion at every flop | at most 580 ps (requirement 595) | 545.7 func, 549.6 capture, 548.5 to 555.3 shift (run 021) | `make VARIANT=lanes8 clock-check` |
+| Skew | at most 80 ps (requirement 100) | 25.6 to 45.1 ps (fabric_clk 7.7) | clock check |
+| Top segment, pins of one clock | 390 ps, within 30 ps | 366.2 to 375.8 ps, within 0.1 to 14.4 ps | clock check |
 | Partition tree share | 190 ps | 181.8 ps | clock check |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 19 of 20; top 26 of 30, 19 of 20 | sign-off |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 100% | sign-off |
-| Size | 30,400 synthesized cells planned per partition | partition 30,925 synthesized, 35,678 placed; top 26,469 synthesized, 34,437 placed | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 of 30, 19 of 20 (run 020); top 26 of 30, 19 of 20 (run 021, on the RTL of `59af6ef`) | sign-off |
+| Coverage | 90% of lines and branches | partition 100% and 100% (run 020); the new top not measured | sign-off |
+| Size | 30,400 synthesized cells planned per partition | partition 30,925 synthesized, 35,678 placed; top 26,670 synthesized, 36,158 placed (run 021) | sign-off |
 | Outlines | partition near-square at 53%, at most 25,800 um2; top 2:1, at most 228,500 um2 | 157.626 x 160.650 um, 54.8%; 675.0 x 337.5 um, channels at most 11.93 um | `make VARIANT=lanes8 floorplan-final` |
-| SLVT share | at most 32% | partition 3.2%, top 22.8% | `make VARIANT=lanes8 floorplan-final` |
-| Static IR, sign-off | 0.48% partition, 1.92% top | partition 0.33% (2.28 mV); top 1.25% (8.72 mV); power 23.05 mW a partition, 193.79 mW at the top | sign-off |
-| Static IR, both levels added | 3% per rail, workload x 1.25 and each shift group | shift 2.189% to 2.667% (worst group 3, VDD), workload 1.869%; top's own cells at most 1.182%, landing at most 1.972% (limit 2.2%), partition at most 0.792% (shift, column 1, VDD, limit 0.8%) | `make VARIANT=lanes8 ir` |
+| SLVT share | at most 32% | partition 3.2%, top 23.6% | `make VARIANT=lanes8 floorplan-final` |
+| Static IR | 0.48% partition, 1.92% top; both levels added 3% | partition 0.33% (run 020); the new top not measured | sign-off, `make VARIANT=lanes8 ir` |
 
 The derivative's layout steps of runs 018 and 019 stay: a scan_en tree at
 both levels (`flow/partition/enable_tree.tcl`) and a stage on the routed
@@ -140,26 +146,38 @@ less the gates' setup and timed at every gate (W5); the lock check and
 the early runs of both placed levels are back in `make ci`, and every
 level of both builds ends in SIGNOFF PASS against the renewed lock.
 
-Open (details and figures in `signoff/pending` and run 020):
+Closed in run 021: a started table write reaches every partition that it
+targets through a core reset and a fabric reset in either order (design
+review W6, directed tests in `make ci` and as an extra bench of both
+tops); the four-lane clock meets the specification's 570 ps at every flop
+and the top's 385 ps segment in every mode; the vertical channels' ends
+hold no cells; the four-lane release run of one commit on a clean clone.
 
-- the release run of one commit for either build (`make signoff` on a
-  clean clone, `make release-lanes8`) has not been run on the layouts of
-  run 020, and the hand-off files were not written again;
-- four lanes: insertion at every flop misses the specification's 570 ps in
-  func, capture and shift groups 0 and 1 (591.7 ps at the worst) and meets
-  the requirement's 595 ps by 3.3 ps; the top's segment reads up to 400.3
-  ps against 385, and the partition's own tree 193.7 ps from its pin
+Open (details and figures in `signoff/pending` and run 021):
+
+- the eight-lane derivative's new top has had no whole sign-off run and
+  no drop check, and its release run (`make release-lanes8`) was not run;
+  its partition's whole run is run 020's, on the same GDS;
+- a whole `make ci` on a clean clone was not seen to pass on this machine:
+  two runs were ended by the kernel's out-of-memory killer beside sign-off
+  runs (in the top's mutants check); its targets were run one at a time
+  (run 021, section 5);
+- four lanes: the partition's own clock tree reads 193.7 ps from its pin
   against the plan's 185 ps (the derivative's scan_en tree, which took its
   partition tree from 195.2 to 181.8 ps in run 019, is not tried in the
-  four-lane build);
-- thin setup margins: the four-lane top's +9.8 ps (a path from the
-  `match_ready` port to the output register's enables) and the flat
-  +7.5 ps inside the partition;
+  four-lane build); the whole insertion meets 570 ps;
+- thin setup margins: the four-lane partition's +15.0 ps (cluster queue
+  occupancy) and the eight-lane top's +15.9 ps;
 - a reshuffled mutant draw (`--seed 2`) caught 24 of 30 at the top on
   release 1.2 (run 012), not drawn again since;
 - `make signoff-record` with its default checks cannot renew the top's
   power, which counts the partitions only beside a whole partition run;
-  run 020's records come from whole runs with `--record`;
+  the tops' power in `runs/signoff.csv` is run 020's;
+- in `make directed`, the case of a command that had not started before a
+  core reset and a fabric reset in turn only ever ended with the old word
+  (the write aborted), so the branch where such a command is written in
+  every target is not exercised; both reset pins low together is tested
+  in the AHB slave's and the reset block's unit benches only;
 - events with more reported IDs than the specification's section 3.4
   allows (64 at four lanes, 32 at eight, a subscriber matched in n
   partitions counting n times) can run below the rated rate;
