@@ -170,6 +170,13 @@ under the scan_en bound, +2,893.7 ps SS).
 The derivative's new top had no whole sign-off run and no drop check, and
 its release run (``make release-lanes8``) was not run: one whole sign-off
 runs at a time, and the four-lane release run, started again twice, took
-the time. Two local runs of ``make ci`` on a clean clone were ended by the
-kernel's out-of-memory killer in the top's mutants check, beside sign-off
-and clock check runs. CI_RESULT
+the time.
+
+Two local runs of ``make ci`` on clean clones were ended by the kernel's
+out-of-memory killer in the top's mutants check, beside sign-off and clock
+check runs. A third, on a clean clone of ``86f7abf`` with an empty HOME and
+nothing else running beside it after the release run, passed whole in
+2,649 s (``.ci/run``, exit 0): the function checks and directed tests of
+both builds, both levels to GDS with the partition's equivalence proof,
+the early runs of every placed level, the floorplan, shift, x-prop and
+coverage checks and each own check's failing case.
